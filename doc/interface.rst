@@ -116,7 +116,8 @@ Ports
      -
      - Scan chain outputs. Tied low in the RTL and stitched by the flow.
 
-Every input but ``rpt_ready`` and every output is registered at its pin. All
+Every input but ``rpt_ready`` and the test inputs (``test_mode``,
+``scan_en``, ``scan_in``), and every output, is registered at its pin. All
 transfers are sampled at the rising edge of their clock.
 
 Sample word
@@ -176,8 +177,10 @@ back to back included. The nominal rate is one chip every 30 cycles.
 ``smp_sos`` with a chip starts a slot, and that chip is chip 0 of the slot.
 The chips of a slot are counted until the next ``smp_sos``. A standard slot
 has 2,560 chips, but the design does not check the length. A slot must be at
-least ``SEG_OFFSET`` + 384 chips long, otherwise its segment is cut short and
-its content is undefined. Chips before the first ``smp_sos`` after a core
+least ``SEG_OFFSET`` + 384 chips long. A ``smp_sos`` that comes during a
+segment cuts the segment short, and the rest of its words are undefined. A
+slot shorter than ``SEG_OFFSET`` chips gives no segment and no drop, and if it
+was the last slot of its window the window does not end with it. Chips before the first ``smp_sos`` after a core
 reset are not captured.
 
 The segment of a slot is chips ``SEG_OFFSET`` to ``SEG_OFFSET`` + 383. It is
@@ -229,7 +232,10 @@ reset starts a window, and a window ends after its ``NC_SLOTS``-th slot. At the
 Writes to these registers during a window reach the next window only. A write
 to ``CODE_NUM[u]`` or ``USER_OFFSET[u]`` also removes user *u* from the
 active users of the window being captured, so that no window mixes two code
-phases. The user is searched again from the first window that starts after its
+phases. A segment whose last chip comes after such a write is not correlated
+for the user, segments queued before it are, and the window's search leaves
+the user out. If an aligning restart falls on the chip that starts a window,
+whether the user takes part in that window is not specified. The user is searched again from the first window that starts after its
 next aligned restart.
 
 Each accepted segment is correlated for every active user against the code
@@ -271,8 +277,9 @@ correlated. Segments that arrive meanwhile wait in the sample buffers, and a
 segment that finds no free buffer is dropped.
 
 A window whose last segment was dropped is still searched, with the count of
-the segments that it accumulated. At most four accepted segments and window
-ends can wait in the event queue. When a window ends with the queue full, the
+the segments that it accumulated. The event queue holds four entries
+(accepted segments and window ends), and an entry stays in it until its job
+has ended, so the job in progress counts as one of the four. When a window ends with the queue full, the
 end is taken by the newest queued segment if that segment belongs to the same
 window. Otherwise the window had no accepted segment, and it gives no records.
 
@@ -328,8 +335,8 @@ A record is 48 bits. Fields that a type does not use are 0.
 Order. Records of one window come in this order: for each accepted segment a
 correlation done record for each active user, in user order, then for each
 active user its profile records, path records and search end record. The
-overrun record is sent once the queue has room in a cycle when the engine
-sends nothing, so its place among the other records is free. The record queue
+overrun record is queued once the record queue is empty and the engine has no
+record on its way, so its place among the other records is free. The record queue
 holds four records besides the one offered on the port.
 
 When a record is offered with ``rpt_valid`` high, ``rpt_data`` holds still
@@ -407,6 +414,10 @@ and writes to them are ignored. Reset values apply after a core reset.
      - not reset
      - bits 15:0, the unsigned 0.16 tail at offset d
 
+A write that sets bits outside a field ignores them, and the limits above
+apply to the field's value. A write to ``USER_OFFSET[u]`` applies to restarts
+from the second ``clk`` cycle after the core takes the write.
+
 Any other address, and a write to a read-only register, is answered with
 status ``BAD_REQUEST`` and has no effect.
 
@@ -472,7 +483,10 @@ has been served). Any other count is sent on less one.
 Serving. The serving node forwards bytes 1 to 18 unchanged and replaces bytes
 19 to 24 with its response. It checks byte 8 against bytes 1 to 7. Only a
 request whose check matches reaches the core, and the core's answer is back
-in the node before byte 19 leaves. For a write the read data is 0.
+in the node before byte 19 leaves. For a write, and for any status but
+``OK``, the read data is 0. When more than one fault applies, the status is
+the first of ``CHECK_ERROR``, ``BAD_REQUEST`` (unknown command) and
+``NOT_READY``.
 
 Status codes:
 
@@ -490,7 +504,8 @@ Status codes:
      - tail access during a search, not done
    * - 0x02
      - ``NOT_READY``
-     - the core is in reset or has not confirmed its last reset, not done
+     - the core is in reset, or a reset of either domain has not yet been
+       confirmed across the crossing, not done
    * - 0x03
      - ``CHECK_ERROR``
      - the request check did not match, not done
@@ -500,8 +515,8 @@ Status codes:
        done
    * - 0x05
      - ``DROPPED``
-     - a core reset came while the request was pending; the registers are at
-       their reset values
+     - a core reset came while the request to the core was up and before its
+       answer was back; the registers are at their reset values
 
 Aborted frames. A frame bit that arrives before byte 24 of a frame ends that
 frame and starts a new one, and the node forwards the new frame. If a request
@@ -530,15 +545,18 @@ the reset. Once ``rst_n`` rises the core leaves reset at the second rising
 edge of ``clk`` after it. A chip at that edge is ignored, and chips from the
 next edge on are taken.
 
-The ring side latches every core reset, however short, until the ring domain
-has seen it, dropped any request to the core and confirmed. Until then the
-core takes no request and the node answers ``NOT_READY``. A short reset
-therefore never lets an old request run in the reset core.
+Every core reset, however short, sets a flag in the core domain that stays
+up until the ring domain has seen it, dropped any request to the core and
+confirmed. Until then the core takes no request and the node answers
+``NOT_READY``. A short reset therefore never lets an old request run in the
+reset core.
 
 Ring reset (``ring_rst_n`` low). The node and its side of the crossing are
 cleared, and ``ring_out_data`` and ``ring_out_frame`` are 0. A request that
-had already reached the core completes there. The core side of the crossing
-latches the ring reset until the core domain has seen it. Once
+had already reached the core completes there, and its answer is dropped. The
+ring reset sets a flag in the ring domain that stays up until the core side of
+the crossing has seen it and is idle, and the node answers ``NOT_READY`` until
+then. Once
 ``ring_rst_n`` rises the node leaves reset at the second rising edge of
 ``ring_clk`` after it, and a frame bit from the next edge on starts a frame.
 

@@ -1,0 +1,173 @@
+Saltpeter-MPS design review
+===========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a concrete failing case and has been fixed
+in the plan. Rows R1 to R13 come from that review, and rows R14 to R17 from a
+later reading of the plan. The last column names the testbench run or the
+flow result that shows the fixed behaviour. An entry marked "planned" does not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R1
+     - serious
+     - With one capture register per user, a segment can be accepted while
+       the previous one is still being correlated (``SEG_OFFSET`` moved from
+       2,000 to 0 at a window start). Its first chip overwrites the saved code
+       state, and the remaining users of the older segment are correlated
+       against a code 560 chips late, with no error flagged.
+     - Two capture sets per user, one per sample buffer, written only for an
+       accepted segment. The set includes the code number so that the replay
+       wraps at 38,400 chips.
+     - planned: bench run +test=r1_seg_offset
+   * - R2
+     - serious
+     - The search of window N and the first-slot accumulation of window N+1
+       run at the same time on the profile macros (late ``SEG_OFFSET``, or
+       ``rpt_ready`` low for a long time). Slot 1 of N+1 overwrites copy A
+       before N is searched, or both write ``u_prof0`` in one cycle.
+     - One engine does one job at a time, and the next window is correlated
+       only after the search. Dropped segments set a sticky flag and are
+       reported when the queue has room. The sum copy follows the number of
+       slots accumulated, which the records carry.
+     - planned: bench run +test=r2_stall
+   * - R3
+     - serious
+     - Settings switched at a slot start reach a window that is still being
+       correlated or searched. ``NC_SLOTS`` changed from 4 to 3 makes the
+       search read a partial sum, and a new ``THRESHOLD`` or user enable
+       leaks into the old window.
+     - Each window latches its settings at its first ``smp_sos`` and keeps
+       them through its correlation, dump and search.
+     - planned: bench run +test=r3_settings
+   * - R4
+     - serious
+     - Pair k of the lanes finishes in cycle 255 + k and restarts in
+       256 + L/2 + k. Reading one lane a cycle from cycle 256 reaches lane 15
+       in the cycle it restarts, so one extra register in the select loses
+       hypotheses r x 16 + 15.
+     - The power unit takes both lanes of a pair in the cycle after the pair
+       finishes, timed from the round counter, rounds them and queues them
+       (nine pairs at L = 16).
+     - planned: bench run +test=r4_dump (every hypothesis of the profile
+       checked), and an assertion that no lane is read after it restarts
+   * - R5
+     - serious
+     - A ring reset cuts a frame after its first bytes. The next node takes
+       the idle zeros as the rest of the frame and writes zero into a live
+       register, possibly in another searcher.
+     - A check byte (CRC-8 with a nonzero start value) ends each frame, and a
+       write acts only after it matches. An early frame bit aborts the frame,
+       and a node sends idle after its reset until a new frame bit.
+     - planned: bench run +test=resets (ring reset in mid-frame), bench run
+       +test=ring (bad check byte)
+   * - R6
+     - moderate
+     - A tail write from the ring during a pass train holds the request up
+       for the whole train, which has no bound while ``rpt_ready`` is low.
+       Later frames find the crossing busy, and the write lands although its
+       frame reported busy.
+     - The core answers each request within six cycles. A tail access during
+       a search is answered ``BUSY`` at once and not done.
+     - planned: bench run +test=r6_tail_busy
+   * - R7
+     - moderate
+     - Port registers with an asynchronous reset change in mid-cycle. A core
+       reset clears ``rpt_valid`` and ``rpt_data`` inside the receiver's
+       3.5 ns window, and a ring reset does the same to ``ring_out_frame``.
+     - Port registers and macro strobes take the reset synchronously. The
+       other domain's reset enters as a synchronized level used as a
+       synchronous clear. Both clocks run during reset.
+     - planned: bench run +test=resets
+   * - R8
+     - moderate
+     - With ``rpt_ready`` registered at its pin, a record taken in cycle t is
+       still offered in t + 1. A consumer that stays ready takes it twice,
+       or the port runs at half rate.
+     - ``rpt_ready`` drives the queue's pop and the output registers' load
+       enable directly. It is the one input not registered at its pin.
+     - planned: bench run +test=random_ready, and the slow-corner timing of
+       ``rpt_ready`` in the first placement run record in runs/
+   * - R9
+     - moderate
+     - The 24-bit profile saturation can't be reached with ``NC_SLOTS`` up to
+       32 (at most 16,561,792), and the slot power needs 19 bits, not 20.
+     - ``NC_SLOTS`` runs from 1 to 64, and the power is 19 bits with its
+       bound derived. The round's saturation is unreachable from the ports,
+       and the specification gives that as the reason for its coverage
+       exclusion.
+     - planned: bench run +test=saturation
+   * - R10
+     - moderate
+     - At 53% and 1.6:1 the core is only about 1,780 to 1,820 um wide,
+       against a macro row of 1,758 um with 40 um gaps, and scan flops were
+       not counted in the area.
+     - Area counted with scan flops and clock gates, 20 um between macros in
+       a row, and the rows checked against the width before the outline is
+       frozen. One profile macro moves into the band if they don't fit. At
+       L = 32 the lane array is two tiers.
+     - planned: floorplan check (make check-floorplan), first placement run
+       record in runs/
+   * - R11
+     - moderate
+     - A ``USER_OFFSET`` change takes effect at a window start, but the
+       generator realigns only at the user's next frame start. Windows up to
+       then are searched at the old phase, and one of them mixes both.
+     - ``USER_OFFSET`` is handled like the code number. The user is searched
+       again from the first window that starts after the generator's
+       restart.
+     - planned: bench run +test=r11_code_change
+   * - R12
+     - minor
+     - ``u_tail`` placed below ``u_prof3`` covers part of its pin edge,
+       including ``A_CLK`` and the address pins.
+     - ``u_tail`` sits at mid-height at the band's east end, clear of the
+       profile macros' pin rows.
+     - planned: floorplan check (make check-floorplan)
+   * - R13
+     - minor
+     - With all users disabled no buffer is released. Each segment from the
+       third on reports an overrun, and a later enable correlates a stale
+       segment.
+     - A buffer is released at the end of its correlation turn even when no
+       user is active, with no overrun.
+     - planned: bench run +test=r13_no_users
+   * - R14
+     - serious
+     - The status byte of a ring frame left before the outcome of the access
+       was known. A refused tail write, or a write with a bad check byte,
+       reported good status.
+     - The status and read data follow the request check and the gap, so
+       they carry the actual outcome.
+     - planned: bench run +test=ring, bench run +test=r6_tail_busy
+   * - R15
+     - serious
+     - A window whose last slot is dropped never started its search, and a
+       window with every slot dropped would read an old profile.
+     - A window-end marker in the event queue starts the search of a window
+       whose last slot was dropped. A window with no accepted segment gives a
+       search end record with zero paths and reads no profile.
+     - planned: bench run +test=r2_stall
+   * - R16
+     - moderate
+     - A core reset shorter than a ``ring_clk`` period can fall between two
+       edges and be missed by the ring side, so an old request runs in the
+       freshly reset core.
+     - Each reset is latched for the crossing until the other domain
+       confirms. Until then the core takes no request and the node answers
+       ``NOT_READY``.
+     - planned: bench run +test=resets
+   * - R17
+     - serious
+     - Forwarding nodes change the hop count, so a CRC over the whole frame
+       fails at every node after the first.
+     - Both checks start at the command byte and leave out the hop count.
+     - planned: bench run +test=ring

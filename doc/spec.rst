@@ -1,0 +1,826 @@
+Saltpeter-MPS specification
+===========================
+
+Saltpeter-MPS is the multipath searcher of a WCDMA base-station uplink
+receiver. Once a slot it takes a 384-chip segment of two-antenna samples,
+correlates it against the long scrambling code of up to four users at 256
+half-chip delays, and adds the power of each delay into a profile per user.
+The correlation is coherent over 256 chips, and the profile adds the powers
+of a window of ``NC_SLOTS`` slots (four by default). At the end of the window
+we look for up to eight
+paths per user by cancel-and-search: take the strongest delay, subtract its
+expected spread from the profile, and look again. The paths leave on a
+valid/ready report port, and firmware reaches the registers over a
+configuration ring.
+
+The block is hardened flat in IHP SG13G2 at 115.2 MHz, thirty clock cycles
+per chip, and the receiver ASIC carries six copies, one per sector and
+carrier. Ports, registers, report records and the ring frame are specified in
+*Saltpeter-MPS interface*. This document explains how the design meets that
+contract and refers to the interface document by section where a rule is
+stated there.
+
+Data flow
+---------
+
+The data runs west to east through the block, in the same order as the
+floorplan::
+
+   smp_ -> capture -> u_sb0, u_sb1 -> lane array -> power -> u_prof0..3 -> cancel -> report -> rpt_
+                                          ^                                    ^
+   code generators -> capture sets -> replay, code delay line                u_tail
+
+   ring_ <-> ring node <-> register file
+
+A chip arrives on ``smp_data`` about once every 30 cycles. The capture unit
+writes the chips of the slot's segment into one of two sample buffers, while
+the correlator reads the other one. Each user has a live code generator that
+runs at chip rate, and at the first chip of a segment we copy its state into
+a capture set, so that the code of that segment can be replayed later at
+clock rate. The lane array correlates L hypotheses at a time (``LANES`` in
+``mps_pkg``, 16 until the first synthesis confirms it, 8 and 32 are also
+supported). The power unit rounds and squares the lane sums and adds them into
+the profile memories. At the end of a window the cancel pipeline runs the
+search passes on the profile, and the report queue sends the results.
+
+One engine (``mps_seq``) does one job at a time: correlate a segment for the
+active users, or dump and search a window. Jobs come from a short event queue
+that the capture unit fills.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Contains
+   * - ``mps``
+     - Top level, instances and wiring only
+   * - ``mps_capture``
+     - Slot and chip counters, clamp, buffer select, overrun count
+   * - ``mps_codegen``
+     - One user's long code generator and its two capture sets (four
+       instances)
+   * - ``mps_replay``
+     - Replay generator and code delay line
+   * - ``mps_lane``, ``mps_lane_array``
+     - One correlator lane, and the L lanes with the sample word copies
+   * - ``mps_power``
+     - Round, square, sum, accumulate and profile write
+   * - ``mps_cancel``
+     - Cancel-and-search pipeline and peak search
+   * - ``mps_seq``
+     - Engine: event queue, segments, users, rounds, windows, passes, dump
+   * - ``mps_report``
+     - Record queue and the ``rpt_`` port
+   * - ``mps_regs``
+     - Register file in the ``clk`` domain, with the per-user settings
+   * - ``mps_ring_node``
+     - Ring node in the ``ring_clk`` domain and the crossing to
+       ``mps_regs``
+   * - ``mps_sram_*``, ``mps_clock_gate``, ``mps_sync``,
+       ``mps_reset_sync``
+     - Wrappers for the SRAM macros, the clock gate ``sg13g2_slgcp_1`` and
+       the synchronizers
+
+Clocks and resets
+-----------------
+
+The core clock ``clk`` runs at 115.2 MHz (8.680 ns), thirty times the chip
+rate of 3.84 Mcps. It comes from the chip's clock spine at the southwest
+corner. The ring clock ``ring_clk`` runs at 25 MHz (40 ns) and is
+asynchronous to ``clk``. It enters on the east edge and clocks only the ring
+node and its side of the crossing. In scan shift mode (``shift``) both clocks
+run at 25 MHz.
+
+Clock gates are instantiated in the RTL through ``mps_clock_gate``, with
+``scan_en`` on the gate's test enable. There is one gate per group of lanes
+and one each for the power unit, the cancel pipeline, the replay generator
+and the register file. The capture unit and the code generators work at chip
+rate on an enable from ``smp_valid`` instead of a gate.
+
+Each reset input goes through ``mps_reset_sync``, which asserts at once and
+releases at the second rising edge of its clock after the pin rises. In
+``shift`` the synchronizer is bypassed by ``test_mode`` so that the tester
+controls the resets. Registers at the ports and on the macros' strobes take
+the synchronized reset synchronously. Their neighbour (the chip logic or the
+macro) is not in reset and must not see an edge in mid-cycle. Other control
+registers may use it asynchronously, and datapath registers have no reset.
+Both clocks keep running during either reset. What each reset does on its own
+is described under `Resets of one domain`_.
+
+Capture and code generation
+---------------------------
+
+The capture unit counts chips from ``smp_sos`` and writes chips
+``SEG_OFFSET`` to ``SEG_OFFSET`` + 383 of the slot into a free sample buffer,
+at the word given by the chip's index in the segment (0 to 383). It replaces
+a sample value of -128 with -127. With the range symmetric, a chip's term in
+the correlation is at most 254 in magnitude, and the lane sums stay exact in
+17 bits (see `Arithmetic`_). The acceptance rule for a segment is in the
+interface document, section Samples and slots.
+
+Each user's generator implements the uplink long scrambling code of 3GPP TS
+25.213, section 4.3.2.2. It is the same sequence as the entity
+``ULPS_ScLongCodeGen`` of *The Design of Multipath Searcher by Using VHDL
+Code*, Appendix G, with the restart rules of the interface document, section
+Code generators. At the first chip of an accepted segment, the state of each
+generator is copied into the capture set that belongs to the segment's
+buffer. A set holds both 25-bit registers, the held second-code bit for odd
+chips, the chip index within the user's frame and the code number. The last
+two let the replay wrap at 38,400 chips the way the live generator does, so a
+segment that spans a user's frame boundary is replayed correctly.
+
+We keep two capture sets per user, one per buffer, because the next segment
+can be accepted while the previous one is still being correlated. With one
+set, the later segment would overwrite the state that the earlier one still
+needs.
+
+Correlation
+-----------
+
+The correlator takes the active users one after another. A user's 256
+hypotheses are covered in 256/L rounds of L hypotheses. In round r the
+sample buffer is read from chip r L/2 for 256 + L/2 cycles, one word a
+cycle, and the word is broadcast to all lanes. At the same time the replay
+generator is loaded from the user's capture set and sends 256 code chips, each
+with a valid bit, into a delay line of L/2 taps.
+
+Lane j takes the code from tap j/2 (integer division) and the even or odd
+sample according to the parity of j. It therefore correlates hypothesis
+r L + j, a delay of that many half-chips after the segment's first chip. A
+lane accumulates while the valid bit at its tap is set, and its sums are final
+in the cycle after the bit falls.
+
+For example, take hypothesis 37 at L = 16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Value
+   * - Round
+     - r = 37 div 16 = 2, reads start at chip 2 x 8 = 16
+   * - Lane
+     - j = 37 - 32 = 5
+   * - Tap
+     - 5 div 2 = 2, so code chip c meets the word read in cycle c + 2, chip
+       c + 18
+   * - Sample
+     - odd (j is odd), half a chip after chip c + 18
+   * - Delay
+     - 2 x 18 + 1 = 37 half-chips
+
+The correlator arithmetic follows the functions ``Correlate_I`` and
+``Correlate_Q`` of *The Design of Multipath Searcher by Using VHDL Code*,
+Appendix G, with two changes. The reference multiplies the sample by the code
+chip itself and doubles each term. We multiply by the conjugate of the code
+chip, which is what removes the code from a matched signal, and drop the
+doubling, which only adds a zero bit. With code bit 0 as +1 and 1 as -1, a
+chip adds sI cI + sQ cQ to I and sQ cI - sI cQ to Q, for each antenna. Only
+additions and sign changes are needed. The peak picker, the clocking and the
+pipelines are our own and do not follow the reference.
+
+Each lane keeps four sums (antennas 0 and 1, I and Q). The per-chip term is
+registered first, so the accumulate loop holds only the 17-bit adder and its
+hold select, and a lane takes one chip a cycle.
+
+Round timing
+~~~~~~~~~~~~
+
+Lane pair k (lanes 2k and 2k + 1) takes its last chip in cycle 255 + k of its
+round and its first chip of the next round in cycle 256 + L/2 + k. The power
+unit takes both lanes of a pair in the cycle after the pair finishes, timed
+from the round counter, so no lane is read after it has restarted. Rounds and
+users follow each other with no idle cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (cycles)
+     - L = 8
+     - L = 16
+     - L = 32
+   * - Round, 256 + L/2
+     - 260
+     - 264
+     - 272
+   * - User, (256/L)(256 + L/2)
+     - 8,320
+     - 4,224
+     - 2,176
+   * - Four users
+     - 33,280
+     - 16,896
+     - 8,704
+
+Four users fit in half a slot (1,280 chips, 38,400 cycles) at each lane count.
+A slot is 2,560 chips or 76,800 cycles.
+
+Power and accumulation
+----------------------
+
+The power unit rounds the four sums of each lane to 10 bits, squares them and
+adds them into one 19-bit power per hypothesis. The rounded pairs wait in a
+short queue (nine pairs at L = 16), and squaring and accumulation take one
+lane a cycle, so each profile macro sees one access a cycle. The rules are in
+the interface document, section Windows.
+
+The profiles are kept in two copies, A and B, because a single-port macro
+serves one access a cycle and accumulation needs a read and a write each
+cycle. The first accumulated segment of a window writes copy A without
+reading it. Segment k of the window (k from 2) reads the other copy, adds,
+saturates and writes copy A if k is odd and copy B if k is even. The window's
+sum therefore ends in the copy that the number of accumulated segments
+selects, and the search starts from that copy. Since the first segment writes
+without reading, no profile is read before it has been written in the
+current window, even after a reset.
+
+Arithmetic
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Quantity
+     - Bound
+     - Width
+   * - Clamped sample
+     - -127 to 127
+     - 8 bits
+   * - Chip term, per I or Q
+     - 127 + 127 = 254
+     - 9 bits signed
+   * - Lane sum over 256 chips
+     - 256 x 254 = 65,024
+     - 17 bits signed, exact
+   * - Rounded sum, (x + 64) >> 7
+     - (65,024 + 64) >> 7 = 508, and -508 at the negative end
+     - 10 bits signed
+   * - Power of one hypothesis in one slot
+     - 517,556
+     - 19 bits unsigned
+   * - Profile
+     - saturates at 2^24 - 1 = 16,777,215
+     - 24 bits in a 32-bit word
+   * - Cancellation term
+     - (P T) >> 16, less than P
+     - 24 x 16 product, bits 39:16
+
+The rounding saturates to [-512, 511] as the requirements ask, but no value
+from the ports can reach that range, because clamped samples give at most 508
+in magnitude. We keep the saturation logic and exclude it from coverage for
+that reason.
+
+The power bound needs a short argument. Each chip term is the sample times the
+conjugate code chip, and its magnitude as a complex number is at most
+127 x sqrt(2) x sqrt(2) = 254. Each antenna's I + jQ is therefore at most
+65,024 in magnitude, or 508 after scaling by 1/128. Rounding can move a point
+at most half a step outward in each component, and the largest I^2 + Q^2 that
+remains is 258,778 (I = 323, Q = 393, from a point just inside the circle at
+322.5 and 392.5). Two antennas give 517,556, which is below 2^19 = 524,288.
+The four rounded values can't all be 508 at once, so 20 bits are not needed.
+
+A profile saturates only after more than 32 slots near full scale, since 32 x
+517,556 = 16,561,792 is still below 2^24 - 1. A full-scale test signal (each
+chip at 127 and matched to the code) gives 2 x 508^2 = 516,128 per slot, and
+33 such slots saturate. ``NC_SLOTS`` goes up to 64 so that the testbench can
+reach the saturation.
+
+Cancel-and-search
+-----------------
+
+After the window's last slot, each active user is searched in user order. The
+dump, when ``DUMP_EN`` is set, is a separate sweep over the window's sum
+that sends a profile record for each hypothesis. Pass 0 then reads the sum
+copy and finds the peak, the largest value with the lowest hypothesis on a
+tie. Each later pass subtracts the last peak's power times its tail from
+all hypotheses, floors the result at zero, and finds the next peak. The
+search ends after eight paths, or at the first peak below ``THRESHOLD`` or
+equal to zero. The interface document, section Search, gives the exact rule.
+
+Pass 1 reads the sum copy and writes the other copy, and later passes
+alternate between the two. The dump and pass 0 only read, so the sum is first
+overwritten by pass 2.
+
+The tail memory ``u_tail`` holds the code-and-pulse power tail for offsets
+-128 to +127 half-chips as unsigned 0.16 values, loaded by firmware. The tail
+at offset d is at address d + 128. A hypothesis whose offset from the peak is
+outside that range has no tail and keeps its value.
+
+Note that a tail entry can't reach 1.0. Even with the largest entry (65,535)
+at offset 0, the peak's own hypothesis keeps a residue of ceil(P / 65,536),
+up to 256. If that residue is the largest value left, the next pass finds the
+same delay again. A ``THRESHOLD`` above 256 ends the search there instead.
+
+Pass pipeline
+~~~~~~~~~~~~~
+
+A pass reads one hypothesis a cycle. The stages, counted from the cycle that
+issues the read of hypothesis h, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work
+   * - 0
+     - Profile read at h from the current copy, tail read at h - p + 128
+   * - 1
+     - Macro access, data registered at the macro's pins
+   * - 2, 3
+     - 24 x 16 multiply in two stages, bits 39:16 kept
+   * - 4
+     - Subtract and floor at zero
+   * - 5
+     - Write to the other copy and compare against the running peak
+
+The multiply can take two stages because the peak P is the same for the whole
+pass. The budget allows at most seven cycles from the read of hypothesis 255
+to the final peak, and the next pass issues its first read in the cycle
+after. A pass then takes at most 256 + 7 + 1 = 264 cycles from its first read
+to the first read of the next one, which is the figure the requirements set.
+The next pass reads the copy that this pass writes, and its read of
+hypothesis h comes 263 cycles after the read of h in this pass, well after
+that value has been written.
+
+The path record is written to the report queue as the next pass starts. If
+the queue is full, the next pass waits, so the 264 cycles hold with
+``rpt_ready`` high.
+
+Engine and sequencing
+---------------------
+
+The capture unit puts an entry into the event queue for each accepted
+segment. An entry names the segment's buffer, the slot's position in its
+window, whether it is the window's last slot, and the settings that the
+window latched. The queue holds at most four entries. Only two of them can be
+segments, because a segment keeps its buffer until its correlation turn ends.
+The others are window-end markers (see `Dropped slots`_).
+
+The engine takes the entries in order, and it starts a segment once its last
+chip has been written. For a segment it runs the rounds of each active user,
+and queues a correlation done record in the last cycle of the user's last
+round. The next user's first round starts in the following cycle, so there
+is no idle cycle between users while the report queue has room. The last round's lanes are still in the power unit at that point, and
+they are written long before the next user's first lanes finish 256 cycles
+later. When the last active user is done, the segment's buffer is released.
+The buffer is released in the same way when no user is active.
+
+When an entry is the last of its window, the engine waits until the power
+unit is empty and then runs, for each active user, the dump, the passes and
+the search end record. ``STATUS.SEARCHING`` is set for the whole job. The
+next window's first segment is correlated only after that.
+
+Window settings
+~~~~~~~~~~~~~~~
+
+Settings are written to the register file at any time. At the ``smp_sos``
+chip that starts a window, the engine latches ``SEG_OFFSET``, ``NC_SLOTS``,
+``DUMP_EN``, ``THRESHOLD`` and the active users into a set that belongs to
+that window, and it uses that set for the window's correlation, dump and
+search. A change therefore does not reach a window that has already started.
+The interface document, section Windows, lists the latched settings and the
+effect of a ``CODE_NUM`` or ``USER_OFFSET`` write.
+
+Window timing
+~~~~~~~~~~~~~
+
+With ``rpt_ready`` high and the dump off, the worst case at L = 16 after the
+last segment of a window is:
+
+* correlation of four users, 4 x 4,224 = 16,896 cycles,
+* eight passes for each of four users, 4 x 8 x 264 = 8,448 cycles,
+* a few tens of cycles to drain the power unit and start each search.
+
+That is 25,344 cycles plus the pipeline fill. The dump adds 256 records per
+user, or 1,024 cycles, and brings the total to about 26,400 cycles. The next
+segment can already be in the other buffer by then, and the one after it
+comes a slot (76,800 cycles) later. Even after ``SEG_OFFSET`` moves from its
+highest to its lowest value at a window start, the search (26,400 cycles) and
+then the waiting segment (16,896 cycles) are done in about 43,300 cycles, so
+standard slots with ``rpt_ready`` high cause no overrun.
+
+Report queue
+------------
+
+The report queue holds four records besides the one offered on the port. The
+engine's records have priority, and the overrun record is sent in a cycle in
+which the engine sends nothing. The record types, fields and their order are
+in the interface document, section Report records.
+
+A registered ready would offer a taken record again in the next cycle. We
+therefore let ``rpt_ready`` drive the queue's pop and the load enable of the
+``rpt_valid`` and ``rpt_data`` registers directly. It is the one input that is
+not registered at its pin. Its budget is
+
+   8.68 - 3.9 (input delay) - 0.26 (uncertainty) = 4.52 ns,
+
+and the output register's setup and the 5% derate take about 0.3 ns of that,
+which leaves about 4.2 ns. The logic is an AND with ``rpt_valid``, a
+two-level buffer tree to keep each net within eight loads, and the enable
+select of 49 registers and the queue pointer, about 1.1 ns at the slow corner.
+The
+rest covers the wire from the east pin, which is placed next to the queue.
+
+Configuration ring
+------------------
+
+The ring node forwards each byte one ``ring_clk`` cycle later and rewrites
+the hop count. The frame that reaches a node with a hop count of 0 is served
+there. The node checks the request check byte, passes a good request over the
+crossing to the register file, and puts the status, the read data and a new
+response check into the frame's response bytes. The frame format and the
+status codes are in the interface document, section Configuration ring.
+
+Three details of the frame matter for the design. The status and read data
+come after the gap, so the status reports the actual outcome of the access,
+including a refused tail access or a bad check byte. Both checks start at the
+command byte and leave out the hop count, which forwarding nodes change. A
+write acts only after its check byte has matched.
+
+Crossing
+~~~~~~~~
+
+The node talks to ``mps_regs`` over one four-phase request and acknowledge
+handshake, with two-flop synchronizers (``mps_sync``) in each direction. The
+request's command, address and data are held while the request is up, and the
+answer's status and read data are held while the acknowledge is up, so they
+cross as qualified data. On the core side a synchronized request becomes a
+one-cycle request to ``mps_regs``, which answers within one to six cycles and
+never waits for a search or for ``rpt_ready``. A tail access during a search
+is answered at once with ``BUSY``.
+
+The ten gap bytes must cover the whole handshake. We count the worst case in
+cycles of each clock, with three receiving cycles for each synchronizer (one
+for the phase, with a miss at the first edge, and two flops). Edge E0 is the
+``ring_clk`` edge at which the request check byte (byte 8) is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Step
+     - Worst case
+     - Reached by
+   * - Check compared, request raised
+     - 1 ring cycle
+     - E1
+   * - Request synchronized into ``clk``
+     - 3 clk cycles
+     -
+   * - Request issued to ``mps_regs``
+     - 1 clk cycle
+     -
+   * - Answer from ``mps_regs``
+     - 6 clk cycles
+     -
+   * - Acknowledge raised
+     - 1 clk cycle
+     - E1 + 95.5 ns (11 clk cycles)
+   * - Acknowledge synchronized into ``ring_clk``
+     - E4 missed, then two flops
+     - E6
+   * - Answer taken, request dropped
+     - 1 ring cycle
+     - E7
+   * - Request low synchronized, acknowledge dropped
+     - 4 clk cycles (34.7 ns)
+     -
+   * - Acknowledge low synchronized into ``ring_clk``
+     - E8 missed, then two flops
+     - E10
+
+The ring side sees the acknowledge low at E10, the edge that samples the last
+gap byte (byte 18), and can take a new request from E11. The status byte is
+sampled at E11 and leaves at E12, so ten gap bytes (400 ns) are enough, and
+the answer has been in the node since E7. When the synchronizers catch the
+first edge the handshake ends at E8. The next frame's request check byte
+comes at least 25 cycles after E0.
+
+Resets and the crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side's handshake registers are cleared by either reset, and the other
+domain's reset comes in as a synchronized level that acts as a synchronous
+clear. A short core reset could fall between two ``ring_clk`` edges and be
+missed by the ring side, which would then let an old request run in the
+freshly reset core. We latch each reset for the crossing until the other
+domain has seen it, dropped its request and confirmed. While a latch is set
+the core takes no request and the node answers ``NOT_READY``. The resulting
+statuses are in the interface document, section Resets.
+
+Special cases
+-------------
+
+Overruns
+~~~~~~~~
+
+A segment is dropped when, at its first chip, no sample buffer is free or the
+event queue is full. The capture unit then sets ``STATUS.OVERRUN`` and counts
+the drop, and the report queue sends an overrun record once it has room. This
+happens when ``rpt_ready`` stays low long enough to stop a search, because
+the next window's segments keep arriving while the engine waits.
+
+Dropped slots
+~~~~~~~~~~~~~
+
+A window keeps its slots even when some are dropped, and its records give the
+number of segments that it accumulated. When the window's last slot is
+dropped, the capture unit puts a window-end marker into the event queue, so
+the search still starts. A window in which all slots were dropped gives a
+search end record with zero paths for each active user and reads no profile,
+because none was written in that window. When the event queue is full at the
+window's end, the end mark goes onto the newest queued segment if it belongs
+to the same window. Otherwise the window has no accepted segment and gives no
+records.
+
+Setting changes
+~~~~~~~~~~~~~~~
+
+Writes during a window reach the next window only (see `Window settings`_).
+A new code number or user offset reaches the generator at the user's next
+frame start. The user is taken out of the window being captured and comes
+back in the first window that starts after that restart, so that no window
+mixes two code phases.
+
+Tail access during a search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail memory is shared between the cancel pipeline and the ring. A ring
+access to it while ``STATUS.SEARCHING`` is set is answered with ``BUSY`` and
+not done, and firmware retries. A tail access that the core took before the
+search started completes first. We refuse rather than wait, because a pass
+train can last as long as ``rpt_ready`` is low, and a waiting request would
+block the crossing for all later frames.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the ``clk`` domain, empties the event and record queues
+and holds ``rpt_valid`` low. Chips are ignored until the core leaves reset.
+The memories keep their contents. The tail therefore survives a core reset,
+and an old profile does no harm because a window writes its profile before
+reading it. The ring keeps forwarding frames and answers frames for this node
+with ``NOT_READY`` or ``DROPPED``.
+
+A ring reset clears the node and its side of the crossing and sets the ring
+outputs to idle. The node sends idle until a new frame bit arrives, so the
+rest of a frame that was cut by the reset is never taken as a frame of zeros.
+A request that had already reached the core completes there. The core carries
+on with its current work. The cycle-level outcome of both resets is in the
+interface document, section Resets.
+
+Memories
+--------
+
+All seven memories are single-port IHP macros behind wrappers that tie the
+BIST pins off, hold ``A_DLY`` high and set all bit masks. The read data is
+registered by a flop at the macro's pins inside the wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Instance
+     - Macro
+     - Content
+   * - ``u_sb0``, ``u_sb1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - Sample segments, word = chip index 0 to 383
+   * - ``u_prof0``, ``u_prof1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - Copies A and B of users 0 and 1, word = {user bit, hypothesis}
+   * - ``u_prof2``, ``u_prof3``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - Copies A and B of users 2 and 3
+   * - ``u_tail``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - Power tail, word = offset + 128
+
+Capture writes one sample buffer while the correlator reads the other. The
+power unit and the cancel pipeline read one profile copy and write the other
+in the same cycle, and since the copies of a user are in different macros,
+each macro sees one access a cycle.
+
+Pipelines and timing
+--------------------
+
+The sample word goes from the buffer through the flop at the macro's pins and
+then through one or two register stages that copy it for each group of
+lanes, so that no net drives more than eight loads (the Liberty limit). The
+code delay line and its valid bit travel with the same latency, so the lane
+timing above is unchanged by the copies.
+
+SRAM read
+~~~~~~~~~
+
+At the slow corner the macros' read data arrives 6.4 to 6.6 ns after their
+clock. The flop at the pins has no logic before it, and its slack is about
+
+   8.68 - 6.6 - 0.26 (uncertainty) - 0.1 (setup) - 0.33 (5% derate) = 1.4 ns
+
+The macros are clocked up to about 0.3 ns ahead of the registers, which adds
+that much to this path. The early clock costs the same amount on the paths
+into the macros, which come straight from registers and have room to spare.
+
+SRAM hold
+~~~~~~~~~
+
+The macros' inputs need up to about 1 ns of hold at the slow corner. The early
+macro clock takes 0.3 ns off that. Against the launching flop's clock-to-output
+of about 0.4 ns and the 50 ps hold uncertainty, about 0.3 ns of delay is left
+to add at the slow corner and about 0.1 ns at the fast corner. The flow repairs
+hold at both corners.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are counted from the mean clock arrival at the registers. All ports
+but ``rpt_ready`` are registered at their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Ports
+     - Budget
+     - Left inside the block
+   * - ``smp_*``
+     - 3.9 ns input delay
+     - 4.78 ns to the pin register
+   * - ``rpt_ready``
+     - 3.9 ns input delay
+     - about 4.2 ns for about 1.1 ns of logic (see `Report queue`_)
+   * - ``rpt_valid``, ``rpt_data``
+     - 3.5 ns output delay
+     - 5.18 ns from the pin register
+   * - ``ring_*``
+     - 16 ns each way on ``ring_clk``
+     - 24 ns
+   * - Other ports
+     - half the period of their clock
+     -
+
+Inputs are driven by ``sg13g2_buf_4`` and clocks by ``sg13g2_buf_8``, and
+outputs drive 20 fF. Signals pass between the two clocks only through the
+synchronizers of the ring crossing.
+
+Floorplan
+---------
+
+The outline comes from a starting utilization of 53% and an aspect ratio of
+1.6:1 (wide). We count the cells with every flop as a scan flop
+(``sg13g2_sdfrbpq_1``, 63.5 um2 rather than the 49 um2 of the plain flop) and
+with the clock gates, add the seven macros from the kit's LEF sizes, and
+divide by 0.53.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Area
+   * - Sample buffers, 2 x 784.48 x 191.34 um
+     - 300,205 um2
+   * - Profile macros, 4 x 416.64 x 191.34 um
+     - 318,880 um2
+   * - Tail memory, 236.8 x 118.78 um
+     - 28,127 um2
+   * - Macros in total
+     - 0.647 mm2
+   * - Cells at L = 16, estimate
+     - about 0.45 mm2
+
+With the estimate, the core is (0.45 + 0.65) / 0.53 = 2.07 mm2, or about
+1,820 x 1,140 um. The first synthesis fixes the figure, and runs/ records it.
+
+Data flows west to east along a middle band, and the macros line the south
+and north edges with their pins (all on one long edge) facing the band. On
+the south edge from the west are ``u_sb0``, ``u_prof0`` and ``u_prof1``,
+mirrored so that their pins face north. On the north edge are ``u_sb1``,
+``u_prof2`` and ``u_prof3``, with their pins facing south. Both sample
+buffers are about 60 um from the west edge, which leaves a channel for the
+clock trunk and the west pins. Macros in a row face no pins to each other, so
+20 um between them is enough. A row is then
+
+   60 + 784.48 + 2 x 416.64 + 2 x 20 = 1,718 um
+
+long, which leaves about 100 um for the east channel at the estimated width.
+The row alone would fill the width if the cells came out below about
+0.33 mm2. The flow checks the rows against the width before the outline is
+frozen, and if they don't fit, one profile macro moves into the band and the
+outline stays. The tail memory sits at mid-height at the band's east end,
+clear of the profile macros' pin rows, with its pins facing the cancel
+pipeline.
+
+In the band, from west to east, are the capture unit and the sample
+registers, the code generators and the replay, the lane array, the power
+unit, the cancel pipeline, the report queue, and the register file and ring
+node by the east pins. The samples, ``rst_n`` and the test inputs enter on
+the west edge, and ``clk`` at the southwest corner. The reports, the ring and
+``scan_out`` are on the east edge.
+
+A Tcl stage places the lane array in bit slices, a column per lane in lane
+order, with bit b of every sliced register in the same row. The broadcast
+sample and code bits then run along the rows. The cancel pipeline's registers
+are sliced the same way. The stage finds the registers by netlist name and
+fails on any name that it can't match. After detailed placement and after
+routing, each sliced register must lie within one row of its slot. At L = 32
+the lane array is two tiers of 16 columns.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, runs north in the west channel to
+the middle of the band (about 570 um), and then east along the band as a
+buffered trunk (about 1,800 um). Branches leave the trunk for the lanes, the
+other logic and the macros' clock pins. The trunk is placed by hand before the
+tree is built below it.
+
+All sinks must see the clock within 2.7 ns, the far lanes and the northeast
+macros included, with at most 0.6 ns of skew. With the platform's clock wire
+(about 2.5 ohm and 0.145 fF per um), a 300 um segment is about 0.75 kohm and
+45 fF, and a buffer (``sg13g2_buf_8``) driving it and the next one takes about
+0.15 to 0.2 ns at the slow corner. Eight such segments bring the clock to the
+east end in about 1.5 ns. A branch buffer, a clock gate and one leaf level add
+about 0.6 ns, so the farthest register is at about 2.1 ns, with 0.6 ns left.
+The tree builder balances the branches near the corner to the same delay
+within the skew limit. The macros are tapped higher in the tree so that they
+are clocked up to about 0.3 ns early (see `SRAM read`_).
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 straps over the macros that
+reach their Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and
+TopMetal1 straps across the whole block that are the block's supply pins
+(``VDD`` and ``VSS``). Signals route on Metal1 to Metal5. The static drop
+must stay within 3% on each rail, about 32 mV at 1.08 V. It is measured at
+sign-off on the routed design with the activity of the testbench's workload
+run.
+
+Scan and test
+-------------
+
+The flow replaces the flops with scan flops and stitches nine chains, eight on
+``clk`` (``scan_in`` and ``scan_out`` bits 0 to 7) and one on ``ring_clk``
+(bit 8). The chains are ordered by location and balanced, each stays within
+one clock domain, and none ends on a synchronizer's first stage. The RTL
+declares ``scan_out`` and ties it low, and the stitching replaces the ties.
+In ``shift`` both clocks run at 25 MHz, ``scan_en`` opens the clock gates
+through its test enable, and ``test_mode`` lets the resets through the
+synchronizers. The macros are outside the chains, and their BIST pins are
+tied off.
+
+Verification
+------------
+
+The reference model (``model/mps_model.py``) follows this specification and
+the interface document and is bit-exact for the records at the port. A
+generator (``model/gen_cases.py``) writes the test inputs and the expected
+records into ``tests/cases/``. The self-checking testbench (``tb/mps_tb.sv``)
+drives the ports, compares each record with the model's and ends with
+``BENCH PASS``. It is written from the specification, not from the RTL. The
+test plan lists its runs.
+
+The sustained workload run (``+test=workload``) uses standard slots, four
+users and full windows with ``rpt_ready`` high. It gives the activity for the
+power analysis and prints these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Line
+     - Meaning
+     - Bound
+   * - ``FIGURE lanes N``
+     - L of the build, read from the ``ID`` register
+     -
+   * - ``FIGURE user_cycles N``
+     - Longest time between two correlation done records of one slot
+     - (256/L)(256 + L/2)
+   * - ``FIGURE window_cycles N``
+     - From the segment's last chip to the fourth user's correlation done
+       record
+     - 38,400
+   * - ``FIGURE pass_cycles N``
+     - Longest time between two path records of one user
+     - 264
+
+Sign-off is the ``signoff`` command, configured in ``signoff/mps.toml`` with
+the locked limits in ``signoff/mps.limits.toml``. It runs the testbench on the
+RTL and the netlists, coverage and mutants, equivalence, the clock-domain
+crossings, timing in both modes at the slow and fast corners with extracted
+parasitics and 5% OCV, the port budgets, the physical checks, static IR drop,
+DRC and LVS. Our own short scripts cover a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, the floorplan check (``make check-floorplan``) and the slice
+displacement check. CI runs the lock, design and bench items, the flow
+through global placement with the early sign-off check on its result, and the
+floorplan check. ``make signoff`` rebuilds the block from a clean checkout to
+GDS and runs the whole set.

@@ -1,0 +1,334 @@
+Saltpeter-MPS test plan
+=======================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/mps_tb.sv``, against a bit-exact reference model,
+``model/mps_model.py``. Both are written from *Saltpeter-MPS interface* and
+the specification, not from the RTL. Each run of the testbench plays one
+scenario: a timeline of slots and chips, the ring frames that firmware would
+send, the ``rpt_ready`` behaviour and any resets. The model takes the same
+timeline and gives the records that must appear at the report port.
+
+Testbench
+---------
+
+The generator ``model/gen_cases.py`` builds every scenario, runs the model on
+it and writes the run's files into ``tests/cases/<run>/``. They hold the slot
+table, the chips of the segments that some user correlates, the expected
+records, the ring script and the tail values. Every other chip is a pattern
+that the testbench makes from the slot and chip index. The files are
+regenerated with ``python3 -m model.gen_cases``, and the model checks itself
+with ``python3 -m model.selftest``. The self-test compares the code generator
+with the first chips of code number 0 worked out by hand and with the
+standard's recursion written as sequences, and
+``python3 -m model.selftest --wrong-input`` shows it failing.
+
+All inputs change at the falling edge of their clock. The chip driver sends
+the slots of the table, one chip in every cycle or at a fixed or random
+spacing. ``rpt_ready`` is high, low or random per cycle, as the script says.
+The ring master sends 25-byte frames and waits for each to come back on
+``ring_out``. Both resets are asserted at 1 ns, before the first clock edge,
+and no output is judged until the reset has acted.
+
+The testbench checks the following.
+
+* Records other than overrun records arrive in exactly the model's order and
+  are equal to the model's in all 48 bits. No record comes after the last
+  one expected.
+* Overrun records add up to the number of dropped segments, and
+  ``STATUS.OVERRUN`` is read over the ring.
+* An offered record holds still until it is taken.
+* Every byte on ``ring_out`` equals the byte sampled one edge earlier, with
+  the hop count rewritten. The response bytes of a served frame are left to
+  the frame check, which compares the status, the read data and the response
+  check byte. A refused request returns read data 0. After a ring reset the
+  output is idle until a frame bit.
+* ``rpt_valid`` is low within two cycles of a core reset, and neither port
+  changes in mid-cycle when its reset is asserted.
+
+The scenarios leave the engine enough time per slot at L = 8, so the same
+cases hold at 8, 16 and 32 lanes. The generator's ``--lanes`` option sets
+that lane count, and the testbench reads L from ``ID`` and fails if the build
+has fewer lanes than the cases allow for. Every run has a
+watchdog of one and a half times the scenario's length plus 100,000 cycles.
+A run passes when its last line is ``BENCH PASS``. Each mismatch prints a
+``BENCH FAIL`` line with the cycle, and the run ends with ``BENCH FAIL`` and
+the error count.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``workload``
+     - Standard slots of 2,560 chips at one chip every 30 cycles, four users
+       with their own code numbers and offsets, one window of four slots,
+       ``rpt_ready`` high. Each user has one to ten paths and noise, and one
+       user is cut at eight paths.
+     - Every record. Prints ``FIGURE lanes``, ``user_cycles``,
+       ``window_cycles`` and ``pass_cycles``. Gives the activity for power.
+   * - ``r4_dump``
+     - Four users, two windows of two slots, ``DUMP_EN`` set, ``rpt_ready``
+       high in 60% of the cycles, random chip spacing.
+     - All 256 profile values of each user and window, then the paths.
+   * - ``random_ready``
+     - Four users with nine paths each, ``rpt_ready`` high in 30% of the
+       cycles, then a window of zero samples.
+     - Each record exactly once and in order. The zero window ends every
+       search on a peak of 0.
+   * - ``ring``
+     - Reset values, every register written and read back with unused bits
+       set and values beyond the limits, read-only registers written, unknown
+       addresses and commands, bad check bytes, hop counts 2, 1 and 0xFF,
+       a bad check byte together with an unknown command or address,
+       bytes outside frames, frames cut upstream and padded with idle bytes,
+       frames aborted by a new frame bit after bytes 7, 15 and 21, and one
+       aborted by a frame whose hop count of 0 comes in place of a check byte
+       that would have matched. All 256 tail entries are loaded and read
+       back.
+     - Status, read data and response check of every frame, forwarding with
+       unchanged check bytes, no write from a bad check or a cut frame.
+   * - ``resets``
+     - A core reset while a dump is being reported and a read is pending.
+       Chips with ``smp_sos`` and ``smp_sof`` during the reset and at the
+       first two edges after it, and a slot from the third edge. Two ring
+       resets in mid-frame (before the request check and after the status
+       byte) while records flow, each followed by a frame bit at the third
+       edge, and once by a frame bit at the first edge too. Nine core resets of four ``clk`` cycles between two ``ring_clk``
+       edges, placed after edges 0 to 8 from the request check of a pending
+       write.
+     - ``NOT_READY`` during the core reset, but ``CHECK_ERROR`` and
+       ``BAD_REQUEST`` for a bad check byte and an unknown command, reset
+       values and alignment after
+       it, window grouping from the third edge, no write from a frame cut by
+       a ring reset, idle output until the frame bit at the third edge,
+       records unaffected by the ring resets. After each short
+       reset the written register reads 0, and at least one write reports
+       ``DROPPED``.
+   * - ``saturation``
+     - One user, ``NC_SLOTS`` = 33, 33 full-scale slots with -1 sent as -128.
+     - The profile saturates at 2^24 - 1 and the clamp gives exactly 508.
+   * - ``r13_no_users``
+     - Sixteen slots with no user enabled, then one user, then two. The
+       users' 38,400-chip frames wrap inside the segments that are searched.
+       Then fifteen more slots past 65,536 chips since the only ``smp_sof``,
+       and user 0 again across its second wrap.
+     - No overrun, the fresh segment is correlated, the replay wraps, and a
+       user restarts only at its frame wraps between two ``smp_sof``.
+   * - ``r1_seg_offset``
+     - ``SEG_OFFSET`` moves from 2,000 to 0 at a window start, four users.
+     - The next window's first segment arrives during the previous segment's
+       correlation, and both windows match the model.
+   * - ``r2_stall``
+     - ``rpt_ready`` low from the first window until after the second, four
+       users, slots far enough apart that nothing would be dropped with
+       ``rpt_ready`` high. Then one user, ``rpt_ready`` low again, and
+       back-to-back slots that fill the event queue at a window's end.
+     - The engine stops behind a full report queue, the last slot of the
+       first window and both slots of the second are dropped. The first
+       window is searched with 3 slots, the second gives search end records
+       with 0 paths and 0 slots, the third is whole. In the second part the
+       overrun records and three records fill the report queue, and the end
+       of a window whose last slot finds the event queue full is taken by its
+       newest segment. Overrun total 7, ``STATUS.OVERRUN`` set and cleared.
+   * - ``r3_settings``
+     - ``NC_SLOTS`` 4 to 3, a new ``THRESHOLD``, ``DUMP_EN`` and a third user
+       written in mid-window, with ``SEG_OFFSET`` at 2,000.
+     - The old window keeps its settings through its search, which runs while
+       the next window has started.
+   * - ``r11_code_change``
+     - A user's ``CODE_NUM`` and ``USER_OFFSET`` written in mid-window, a new
+       ``smp_sof`` two windows later.
+     - The user leaves the window at once and returns with the new code in
+       the first window after its restart. ``USER_STATUS`` follows.
+   * - ``r6_tail_busy``
+     - A search held by ``rpt_ready`` low, tail written and read during it,
+       then written again after it.
+     - ``STATUS.SEARCHING``, ``BUSY`` for both accesses, tail unchanged, the
+       retry succeeds and the next window uses the new tail.
+
+The run names are the ``+test`` plusarg. Runs that vary the ring clock's
+phase add ``+ring_phase=`` in ns, and ``random_ready`` adds ``+seed=7``.
+``+verbose`` prints each record as it is taken.
+
+Review findings
+---------------
+
+Each finding of the plan review that a simulation can show has a run that
+fails without its fix. We checked this for the rows marked "shown" by
+simulating a copy of the RTL with the fix taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 18 60 15
+
+   * - ID
+     - Run
+     - Why the run fails without the fix
+     - Shown
+   * - R1
+     - ``r1_seg_offset``
+     - The next segment's first chip arrives while user 0 of the previous
+       segment is correlated. With one capture set the later users replay
+       the newer code state, and the window's paths differ.
+     - shown
+   * - R2
+     - ``r2_stall``, ``r1_seg_offset``
+     - The stopped engine holds a buffer across the window end, and in
+       ``r1_seg_offset`` the next window's segment waits while the old window
+       is searched. A search that overlapped the next window's accumulation
+       would change the profiles, and a window would lose its real slot
+       count.
+     -
+   * - R3
+     - ``r3_settings``
+     - The old window is still correlated and searched after the new one has
+       started, so settings switched at a slot start would cut its sum to
+       three slots and change its threshold and users.
+     - shown
+   * - R4
+     - ``r4_dump``
+     - Every hypothesis is compared, so a lost lane read (hypotheses
+       r L + 15) changes a profile record.
+     -
+   * - R5
+     - ``ring``, ``resets``
+     - A frame cut upstream and padded with zeros, and a bad check byte,
+       would write a register. A node that forwarded after its reset would
+       put the rest of the frame on ``ring_out``.
+     - shown
+   * - R6
+     - ``r6_tail_busy``
+     - The tail accesses during the search must answer ``BUSY`` and leave the
+       tail as it was.
+     - shown
+   * - R7
+     - ``resets``
+     - ``rpt_valid``, ``rpt_data`` and ``ring_out`` are sampled half a
+       nanosecond after each reset is asserted in mid-cycle and must not have
+       moved.
+     - shown
+   * - R8
+     - ``r4_dump``, ``random_ready``
+     - A registered ready offers a taken record again, so a record is taken
+       twice or an offered record changes.
+     - shown
+   * - R9
+     - ``saturation``
+     - 33 full-scale slots exceed 2^24 - 1, so a sum that wraps or a shorter
+       ``NC_SLOTS`` range gives another peak power.
+     - shown
+   * - R11
+     - ``r11_code_change``
+     - A user kept in its window after a code change, or brought back before
+       its restart, adds records that the model does not have.
+     - shown
+   * - R13
+     - ``r13_no_users``
+     - Without the release, sixteen slots with no user fill both buffers,
+       segments are dropped and the enabled user's records never come.
+     - shown
+   * - R14
+     - ``ring``, ``r6_tail_busy``
+     - A status byte sent before the outcome would report ``OK`` for a bad
+       check byte or a refused tail access.
+     -
+   * - R15
+     - ``r2_stall``
+     - Without the window-end marker the first window is never searched, and
+       the all-dropped window gives no search end records.
+     - shown
+   * - R16
+     - ``resets``
+     - A four-cycle reset between two ``ring_clk`` edges would let the
+       pending write land in the reset core, and the register would read
+       back the written value.
+     - shown
+   * - R17
+     - ``ring``
+     - Frames pass two nodes before they are served, so a check over the hop
+       count would fail.
+     -
+
+R10 and R12 concern the floorplan and are checked by the flow, not by
+simulation.
+
+Readings of the interface
+-------------------------
+
+Where *Saltpeter-MPS interface* leaves a choice open, the testbench avoids
+it or takes the reading given here.
+
+* A user that is not yet aligned and whose frame starts on the chip that
+  starts a window makes the window's active set ambiguous. No scenario does
+  this, and the model refuses one.
+* A write whose unused bits are set is not combined with a value beyond a
+  register's limit, because the limit could apply to the field or to the
+  whole word.
+* A write to ``CODE_NUM`` or ``USER_OFFSET`` is only made when no segment of
+  the window is waiting, and a new ``USER_OFFSET`` is always smaller than the
+  chips already counted since ``smp_sof``, so the restart comes with the
+  next ``smp_sof``.
+* A reset that the ring side sees while a request is pending may report
+  ``OK``, ``DROPPED`` or ``NOT_READY``, depending on where the request was.
+  The written register must read its reset value in every case.
+* After a ring reset the first frame is served but may answer
+  ``NOT_READY`` until the reset is confirmed, so it is repeated until it
+  answers ``OK``.
+* The port registers are taken to clear at the first edge that sees the
+  reset. The ring monitor leaves that edge unjudged and requires idle output
+  from the next one.
+
+Runtimes
+--------
+
+Measured with Verilator 5.046 on the RTL at L = 16, one run at a time. The
+twelve runs take about 14.5 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated cycles
+     - Seconds
+   * - ``workload``
+     - 424,000
+     - 2.2
+   * - ``r4_dump``
+     - 249,000
+     - 1.4
+   * - ``random_ready``
+     - 213,000
+     - 1.0
+   * - ``ring``
+     - 90,000
+     - 0.5
+   * - ``resets``
+     - 110,000
+     - 0.6
+   * - ``saturation``
+     - 381,000
+     - 2.0
+   * - ``r13_no_users``
+     - 173,000
+     - 0.9
+   * - ``r1_seg_offset``
+     - 251,000
+     - 1.0
+   * - ``r2_stall``
+     - 520,000
+     - 1.8
+   * - ``r3_settings``
+     - 259,000
+     - 1.0
+   * - ``r11_code_change``
+     - 246,000
+     - 1.5
+   * - ``r6_tail_busy``
+     - 112,000
+     - 0.6
