@@ -190,8 +190,14 @@ Round timing
 
 Lane pair k (lanes 2k and 2k + 1) takes its last chip in cycle 255 + k of its
 round and its first chip of the next round in cycle 256 + L/2 + k. The power
-unit takes both lanes of a pair in the cycle after the pair finishes, timed
-from the round counter, so no lane is read after it has restarted. Rounds and
+unit takes both lanes of a pair in the cycle after the pair's sums are final.
+The take is timed by the end of the code stream reaching the pair's tap, which
+gives the same cycle as the round counter and also holds at L = 8, where the
+round ends before pair 0 is taken. At L = 16 a pair's sums are final in cycle
+261 + k (the sample path adds six cycles of latency), the take is at 262 + k,
+and the pair's next round first changes its sums at 270 + k, eight cycles
+later. An assertion in ``mps_power`` fires if a lane is read after it has
+restarted. Rounds and
 users follow each other with no idle cycle.
 
 .. list-table::
@@ -223,7 +229,8 @@ Power and accumulation
 
 The power unit rounds the four sums of each lane to 10 bits, squares them and
 adds them into one 19-bit power per hypothesis. The rounded pairs wait in a
-short queue (nine pairs at L = 16), and squaring and accumulation take one
+short queue of L/4 + 1 pairs (five at L = 16, nine at L = 32), which is the
+most that the schedule can fill, and squaring and accumulation take one
 lane a cycle, so each profile macro sees one access a cycle. The rules are in
 the interface document, section Windows.
 
@@ -328,21 +335,30 @@ issues the read of hypothesis h, are:
    * - Cycle
      - Work
    * - 0
-     - Profile read at h from the current copy, tail read at h - p + 128
+     - Hypothesis counter; profile and tail addresses formed
    * - 1
-     - Macro access, data registered at the macro's pins
-   * - 2, 3
+     - Addresses in the registers at the macros' pins (profile at h, tail at
+       h - p + 128)
+   * - 2
+     - Macro access
+   * - 3
+     - Read data registered at the macro's pins
+   * - 4, 5
      - 24 x 16 multiply in two stages, bits 39:16 kept
-   * - 4
-     - Subtract and floor at zero
-   * - 5
-     - Write to the other copy and compare against the running peak
+   * - 6
+     - Subtract, floor at zero, compare against the running peak
+   * - 7
+     - Write to the other copy from the registers at its pins, peak updated
 
 The multiply can take two stages because the peak P is the same for the whole
 pass. The budget allows at most seven cycles from the read of hypothesis 255
 to the final peak, and the next pass issues its first read in the cycle
 after. A pass then takes at most 256 + 7 + 1 = 264 cycles from its first read
 to the first read of the next one, which is the figure the requirements set.
+The RTL takes 263: the final peak is known at the edge ending cycle 262 of the
+pass counter, the path record is queued in cycle 262, and the next pass's
+counter starts in cycle 263. The bench's workload run measures 263 between
+path records.
 The next pass reads the copy that this pass writes, and its read of
 hypothesis h comes 263 cycles after the read of h in this pass, well after
 that value has been written.

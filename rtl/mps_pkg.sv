@@ -1,7 +1,7 @@
 // Saltpeter-MPS sizes, record layout and the long code generator step
 package mps_pkg;
 
-  localparam int LANES = 16;
+  localparam int LANES = 8;
 
   // correlator
   localparam int PAIRS = LANES / 2;
