@@ -504,8 +504,9 @@ Status codes:
      - tail access during a search, not done
    * - 0x02
      - ``NOT_READY``
-     - the core is in reset, or a reset of either domain has not yet been
-       confirmed across the crossing, not done
+     - the core is in reset, a reset of either domain has not yet been
+       confirmed across the crossing, or the request of an aborted earlier
+       frame is still in the crossing; not done
    * - 0x03
      - ``CHECK_ERROR``
      - the request check did not match, not done

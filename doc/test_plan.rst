@@ -78,9 +78,11 @@ Runs
      - All 256 profile values of each user and window, then the paths.
    * - ``random_ready``
      - Four users with nine paths each, ``rpt_ready`` high in 30% of the
-       cycles, then a window of zero samples.
+       cycles, then a window of zero samples with ``rpt_ready`` low until all
+       four users are searched.
      - Each record exactly once and in order. The zero window ends every
-       search on a peak of 0.
+       search on a peak of 0, and its second search end record waits for
+       room in the full report queue.
    * - ``ring``
      - Reset values, every register written and read back with unused bits
        set and values beyond the limits, read-only registers written, unknown
@@ -136,6 +138,8 @@ Runs
        overrun records and three records fill the report queue, and the end
        of a window whose last slot finds the event queue full is taken by its
        newest segment. Overrun total 7, ``STATUS.OVERRUN`` set and cleared.
+       A frame for the next node, sent after a clearing write to ``STATUS``,
+       must not repeat that write here, so ``STATUS.OVERRUN`` stays set.
    * - ``r3_settings``
      - ``NC_SLOTS`` 4 to 3, a new ``THRESHOLD``, ``DUMP_EN`` and a third user
        written in mid-window, with ``SEG_OFFSET`` at 2,000.
@@ -283,6 +287,36 @@ it or takes the reading given here.
 * The port registers are taken to clear at the first edge that sees the
   reset. The ring monitor leaves that edge unjudged and requires idle output
   from the next one.
+
+Four-state and scan shift simulations
+-------------------------------------
+
+Two short scripts cover what the testbench cannot see. Verilator has no
+unknown values, so ``tests/fourstate/run.sh`` simulates the RTL in Icarus
+Verilog with the kit's SRAM models (``-DFUNCTIONAL``) and its clock gate
+model. Inputs that the interface leaves free are driven unknown:
+``smp_data``, ``smp_sos`` and ``smp_sof`` between chips, ``rpt_ready`` while
+no record is offered, ``scan_in``, the ring bytes before the first frame and
+the response bytes of each served frame. The run resets both domains, loads
+the tail, sends three slots and has one user searched with a dump. From the
+second edge of each clock after its reset pin falls, ``rpt_valid``,
+``rpt_data``, ``ring_out_frame``, ``ring_out_data`` and ``scan_out`` must
+never be unknown, and every kind of record must have been taken. It takes
+about 7 s. ``+fault=valid_x`` (``smp_valid`` unknown between chips) and
+``+fault=no_reset`` (the core reset never asserted) make it fail.
+
+``tests/scan/run.sh`` takes the stitched database (``build/flow/6_final.odb``
+unless one is named) or a netlist. It traces each chain from its
+``scan_out`` back to its ``scan_in``, requires every scan flop on exactly
+one chain, chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``, and
+compares the lengths with the flow's ``scan_chains.txt`` where one lies
+beside the database. Verilator then simulates scan shift on the netlist,
+with cell models that yosys writes from the typical Liberty file and our own
+model of the clock gate, which that leaves out. ``test_mode`` and
+``scan_en`` are high, the resets are released and both clocks run at 40 ns.
+A random pattern is shifted into every chain, and each ``scan_out`` must
+return it after as many cycles as its chain has flops. The build takes
+about a minute at this size and the shift itself well under a second.
 
 Runtimes
 --------

@@ -653,10 +653,16 @@ def case_r2_stall(lanes):
     marker = case.slot(400, gap=int(1.3 * (one + 3 * 264)) + 2000, accept=False)
     case.at(marker, 100)
     case.write(m.NC_SLOTS, 3)
+    # Cleared here, and set again by the drops of slots 14 and 15
+    case.write(m.STATUS, 1)
     case.slot(400)
     case.slot(400, accept=False)
     full = case.slot(400, gap=int(1.3 * (2 * one + 9 * 264)) + 4000, accept=False)
     case.at(full, 399)
+    # A frame for the next node must not repeat the last served request (the
+    # clear above) in this one
+    case.op(RAW_FRAME, a=m.STATUS, b=0x02, c=1, d=1)
+    case.ring_frames += 1
     case.ready(READY_HIGH)
     case.notes.append("one path in slot %d, the event queue full at slot %d" % (one_path, full))
     finish(case, overrun=True)
@@ -766,9 +772,16 @@ def case_random_ready(lanes):
     for _ in range(2):
         last = case.slot(600, spacing=2, random_spacing=True,
                          gap=int((4 * one + 4 * 9 * 264 * 1.5) * 1.3))
-    # A window of zero samples: each search ends at once on a peak of 0
+    # A window of zero samples: each search ends at once on a peak of 0. With
+    # rpt_ready low its records fill the report queue, so the second search
+    # end record waits for room.
     last = case.slot(600, gap=int((4 * one + 4 * 264) * 1.3) + 2000)
     case.slot_signals[last] = lambda captures: [0] * m.SEGMENT_CHIPS
+    case.at(last, 0)
+    case.wait_quiet(200)
+    case.ready(READY_LOW)
+    case.wait_cycles(int((4 * one + 4 * 264) * 1.3))
+    case.ready(READY_RANDOM, 30)
     case.at(last, 599)
     finish(case)
     return case
