@@ -1,0 +1,126 @@
+# Saltpeter-MPS build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC ?= flow/mps_func.sdc
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+B := $(abspath $(BUILD))
+export FLOW_HOME
+export MPS_BUILD := $(B)
+export MPS_SDC := $(abspath $(SDC))
+
+SCRIPTS := flow/scripts
+COMMON := $(SCRIPTS)/setup.tcl $(SCRIPTS)/timing.tcl $(SDC) $(wildcard flow/*.sdc)
+TIME = /usr/bin/time -f '$(@F): %e s, %M kB'
+
+# The platform bars sg13g2_slgcp_1, which the RTL instantiates, so its list is replaced here.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(B)/orfs RESULTS_DIR=$(B) LOG_DIR=$(B)/logs REPORTS_DIR=$(B)/reports OBJECTS_DIR=$(B)/objects \
+  NUM_CORES=$(THREADS) \
+  VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) \
+  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2"
+
+.PHONY: all synth floorplan scan pdn place_global slice scan_stitch place_detail place check-floorplan clean FORCE
+all: place
+
+# Content stamps
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when they change, so a stage
+# reruns on new content and never on a new date alone.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One OpenROAD stage: script, log and run time
+define openroad_stage
+@mkdir -p $(B)/logs $(B)/reports
+$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $(SCRIPTS)/$(1) 2>&1 | tee $(B)/logs/$(basename $(@F)).log
+endef
+
+# Synthesis
+$(B)/synth.stamp: flow/config.mk $(RTL) $(SDC) FORCE
+	$(stamp)
+
+$(B)/1_synth.odb: $(B)/synth.stamp
+	$(ORFS) clean_synth
+	$(TIME) $(ORFS) synth
+
+$(B)/1_2_yosys.v: $(B)/1_synth.odb
+
+synth: $(B)/1_synth.odb
+
+# Floorplan, scan flops and power grid
+$(B)/floorplan.stamp: $(SCRIPTS)/floorplan.tcl $(COMMON) $(B)/1_2_yosys.v FORCE
+	$(stamp)
+
+$(B)/2_1_floorplan.odb: $(B)/floorplan.stamp
+	$(call openroad_stage,floorplan.tcl)
+
+$(B)/scan.stamp: $(SCRIPTS)/scan.tcl $(COMMON) $(B)/2_1_floorplan.odb FORCE
+	$(stamp)
+
+$(B)/2_2_scan.odb: $(B)/scan.stamp
+	$(call openroad_stage,scan.tcl)
+
+$(B)/pdn.stamp: $(SCRIPTS)/pdn.tcl $(SCRIPTS)/setup.tcl $(B)/2_2_scan.odb FORCE
+	$(stamp)
+
+$(B)/2_3_pdn.odb: $(B)/pdn.stamp
+	$(call openroad_stage,pdn.tcl)
+
+floorplan: $(B)/2_1_floorplan.odb
+scan: $(B)/2_2_scan.odb
+pdn: $(B)/2_3_pdn.odb
+
+# Placement
+$(B)/place_global.stamp: $(SCRIPTS)/place_global.tcl $(COMMON) $(B)/2_3_pdn.odb FORCE
+	$(stamp)
+
+$(B)/3_1_place_global.odb: $(B)/place_global.stamp
+	$(call openroad_stage,place_global.tcl)
+
+$(B)/slice.stamp: $(SCRIPTS)/slice.tcl flow/slices.tcl rtl/mps_pkg.sv $(COMMON) $(B)/3_1_place_global.odb FORCE
+	$(stamp)
+
+$(B)/3_2_slice.odb: $(B)/slice.stamp
+	$(call openroad_stage,slice.tcl)
+
+$(B)/scan_stitch.stamp: $(SCRIPTS)/scan_stitch.tcl $(COMMON) $(B)/3_2_slice.odb FORCE
+	$(stamp)
+
+$(B)/3_3_scan_stitch.odb: $(B)/scan_stitch.stamp
+	$(call openroad_stage,scan_stitch.tcl)
+
+$(B)/place_detail.stamp: $(SCRIPTS)/place_detail.tcl $(SCRIPTS)/layout_picture.py $(COMMON) $(B)/3_3_scan_stitch.odb FORCE
+	$(stamp)
+
+$(B)/3_4_place_detail.odb: $(B)/place_detail.stamp
+	$(call openroad_stage,place_detail.tcl)
+	$(KLAYOUT) -zz -r $(SCRIPTS)/layout_picture.py -rd boxes_file=$(B)/3_4_place_detail_boxes.tsv \
+	  -rd png_file=$(B)/3_4_place_detail.png -rd width=800 -rd height=504
+
+place_global: $(B)/3_1_place_global.odb
+slice: $(B)/3_2_slice.odb
+scan_stitch: $(B)/3_3_scan_stitch.odb
+place_detail: $(B)/3_4_place_detail.odb
+place: place_detail
+
+# Floorplan and scan targets on the placed design
+CHECK_INPUT ?= $(B)/3_4_place_detail.odb
+CHECK_GROUPS ?= outline macros keepouts pins grid chains slices
+check-floorplan: $(if $(filter $(B)/%,$(abspath $(CHECK_INPUT))),$(CHECK_INPUT))
+	CHECK_INPUT=$(abspath $(CHECK_INPUT)) CHECK_GROUPS="$(CHECK_GROUPS)" \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl
+
+clean:
+	rm -rf $(B)
