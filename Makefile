@@ -124,3 +124,33 @@ check-floorplan: $(if $(filter $(B)/%,$(abspath $(CHECK_INPUT))),$(CHECK_INPUT))
 
 clean:
 	rm -rf $(B)
+
+# Back end: clock tree, routing, GDS and hand-off views
+-include flow/backend.mk
+
+# Continuous integration
+# The test command of the README. Every step must pass; the wrong-sides DEF must
+# fail the floorplan check, and the model's self-test must fail on its wrong input.
+SIGNOFF ?= signoff
+CI_OUT := build/signoff
+
+.PHONY: ci ci-model ci-function ci-flow
+ci: ci-model ci-function ci-flow
+	@echo "CI PASS"
+
+ci-model:
+	mkdir -p $(B)
+	python3 -m model.selftest
+	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
+	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
+	diff -r -q tests/cases $(B)/cases --exclude=floorplan
+
+ci-function:
+	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
+	tests/fourstate/run.sh
+
+ci-flow: place
+	$(SIGNOFF) run signoff/mps.toml --early $(B)/3_4_place_detail.odb --out $(CI_OUT)/ci_early -j $(THREADS)
+	$(MAKE) --no-print-directory check-floorplan
+	! $(MAKE) --no-print-directory check-floorplan CHECK_INPUT=tests/cases/floorplan/wrong_sides.def \
+	  CHECK_GROUPS="macros pins" > $(B)/check_wrong_sides.log 2>&1 || { echo "floorplan check passed a bad input"; exit 1; }
