@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+with 5% derates and 0.26 ns setup uncertainty; before the clock tree the
+clocks are ideal and the parasitics are placement estimates. "not run" means
+the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2, cells and macros)
+   * - 01 first synthesis, L = 16 and 8
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,336,192 (L = 16), 1,190,000 (L = 8)
+   * - 02 placement, L = 16
+     - detailed placement
+     - -4.90
+     - -2,366.34
+     - not read
+     - not run
+     - not run
+     - 1,396,735
+   * - 02 placement, L = 8
+     - detailed placement
+     - 0.00
+     - 0.00
+     - -0.64 (ideal clocks)
+     - not run
+     - not run
+     - 1,233,493
