@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work started.
 Each finding below was shown with a concrete failing case and has been fixed
 in the plan. Rows R1 to R13 come from that review, and rows R14 to R17 from a
 later reading of the plan. The last column names the testbench run or the
-flow result that shows the fixed behaviour. An entry marked "planned" does not
-exist yet.
+flow result that shows the fixed behaviour. Every named bench run passes on
+the RTL at 8 lanes. For R1, R3, R5 to R9, R11, R13, R15 and R16 the run was
+also seen to fail on a copy of the RTL with the fix taken out; for R2, R4,
+R14 and R17 the test plan argues why the run would fail, without such a copy.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ exist yet.
      - Two capture sets per user, one per sample buffer, written only for an
        accepted segment. The set includes the code number so that the replay
        wraps at 38,400 chips.
-     - planned: bench run +test=r1_seg_offset
+     - bench run +test=r1_seg_offset
    * - R2
      - serious
      - The search of window N and the first-slot accumulation of window N+1
@@ -38,7 +40,7 @@ exist yet.
        only after the search. Dropped segments set a sticky flag and are
        reported when the queue has room. The sum copy follows the number of
        slots accumulated, which the records carry.
-     - planned: bench run +test=r2_stall
+     - bench run +test=r2_stall
    * - R3
      - serious
      - Settings switched at a slot start reach a window that is still being
@@ -47,7 +49,7 @@ exist yet.
        leaks into the old window.
      - Each window latches its settings at its first ``smp_sos`` and keeps
        them through its correlation, dump and search.
-     - planned: bench run +test=r3_settings
+     - bench run +test=r3_settings
    * - R4
      - serious
      - Pair k of the lanes finishes in cycle 255 + k and restarts in
@@ -55,9 +57,10 @@ exist yet.
        in the cycle it restarts, so one extra register in the select loses
        hypotheses r x 16 + 15.
      - The power unit takes both lanes of a pair in the cycle after the pair
-       finishes, timed from the round counter, rounds them and queues them
-       (nine pairs at L = 16).
-     - planned: bench run +test=r4_dump (every hypothesis of the profile
+       finishes, timed by the end of the code stream at the pair's tap,
+       rounds them and queues them (L/4 + 1 pairs). An assertion fires if a
+       lane is read after it has restarted.
+     - bench run +test=r4_dump (every hypothesis of the profile
        checked), and an assertion that no lane is read after it restarts
    * - R5
      - serious
@@ -67,7 +70,7 @@ exist yet.
      - A check byte (CRC-8 with a nonzero start value) ends each frame, and a
        write acts only after it matches. An early frame bit aborts the frame,
        and a node sends idle after its reset until a new frame bit.
-     - planned: bench run +test=resets (ring reset in mid-frame), bench run
+     - bench run +test=resets (ring reset in mid-frame), bench run
        +test=ring (bad check byte)
    * - R6
      - moderate
@@ -77,7 +80,7 @@ exist yet.
        frame reported busy.
      - The core answers each request within six cycles. A tail access during
        a search is answered ``BUSY`` at once and not done.
-     - planned: bench run +test=r6_tail_busy
+     - bench run +test=r6_tail_busy
    * - R7
      - moderate
      - Port registers with an asynchronous reset change in mid-cycle. A core
@@ -86,7 +89,7 @@ exist yet.
      - Port registers and macro strobes take the reset synchronously. The
        other domain's reset enters as a synchronized level used as a
        synchronous clear. Both clocks run during reset.
-     - planned: bench run +test=resets
+     - bench run +test=resets
    * - R8
      - moderate
      - With ``rpt_ready`` registered at its pin, a record taken in cycle t is
@@ -94,8 +97,8 @@ exist yet.
        or the port runs at half rate.
      - ``rpt_ready`` drives the queue's pop and the output registers' load
        enable directly. It is the one input not registered at its pin.
-     - planned: bench run +test=random_ready, and the slow-corner timing of
-       ``rpt_ready`` in the first placement run record in runs/
+     - bench run +test=random_ready, and the slow-corner timing of
+       ``rpt_ready`` in the placement record (runs, run 02)
    * - R9
      - moderate
      - The 24-bit profile saturation can't be reached with ``NC_SLOTS`` up to
@@ -104,7 +107,7 @@ exist yet.
        bound derived. The round's saturation is unreachable from the ports,
        and the specification gives that as the reason for its coverage
        exclusion.
-     - planned: bench run +test=saturation
+     - bench run +test=saturation
    * - R10
      - moderate
      - At 53% and 1.6:1 the core is only about 1,780 to 1,820 um wide,
@@ -114,7 +117,7 @@ exist yet.
        a row, and the rows checked against the width before the outline is
        frozen. One profile macro moves into the band if they don't fit. At
        L = 32 the lane array is two tiers.
-     - planned: floorplan check (make check-floorplan), first placement run
+     - floorplan check (make check-floorplan), first placement run
        record in runs/
    * - R11
      - moderate
@@ -124,14 +127,14 @@ exist yet.
      - ``USER_OFFSET`` is handled like the code number. The user is searched
        again from the first window that starts after the generator's
        restart.
-     - planned: bench run +test=r11_code_change
+     - bench run +test=r11_code_change
    * - R12
      - minor
      - ``u_tail`` placed below ``u_prof3`` covers part of its pin edge,
        including ``A_CLK`` and the address pins.
      - ``u_tail`` sits at mid-height at the band's east end, clear of the
        profile macros' pin rows.
-     - planned: floorplan check (make check-floorplan)
+     - floorplan check (make check-floorplan)
    * - R13
      - minor
      - With all users disabled no buffer is released. Each segment from the
@@ -139,7 +142,7 @@ exist yet.
        segment.
      - A buffer is released at the end of its correlation turn even when no
        user is active, with no overrun.
-     - planned: bench run +test=r13_no_users
+     - bench run +test=r13_no_users
    * - R14
      - serious
      - The status byte of a ring frame left before the outcome of the access
@@ -147,7 +150,7 @@ exist yet.
        reported good status.
      - The status and read data follow the request check and the gap, so
        they carry the actual outcome.
-     - planned: bench run +test=ring, bench run +test=r6_tail_busy
+     - bench run +test=ring, bench run +test=r6_tail_busy
    * - R15
      - serious
      - A window whose last slot is dropped never started its search, and a
@@ -155,7 +158,7 @@ exist yet.
      - A window-end marker in the event queue starts the search of a window
        whose last slot was dropped. A window with no accepted segment gives a
        search end record with zero paths and reads no profile.
-     - planned: bench run +test=r2_stall
+     - bench run +test=r2_stall
    * - R16
      - moderate
      - A core reset shorter than a ``ring_clk`` period can fall between two
@@ -164,10 +167,10 @@ exist yet.
      - Each reset is latched for the crossing until the other domain
        confirms. Until then the core takes no request and the node answers
        ``NOT_READY``.
-     - planned: bench run +test=resets
+     - bench run +test=resets
    * - R17
      - serious
      - Forwarding nodes change the hop count, so a CRC over the whole frame
        fails at every node after the first.
      - Both checks start at the command byte and leave out the hop count.
-     - planned: bench run +test=ring
+     - bench run +test=ring

@@ -38,7 +38,7 @@ the correlator reads the other one. Each user has a live code generator that
 runs at chip rate, and at the first chip of a segment we copy its state into
 a capture set, so that the code of that segment can be replayed later at
 clock rate. The lane array correlates L hypotheses at a time (``LANES`` in
-``mps_pkg``, 16 until the first synthesis confirms it, 8 and 32 are also
+``mps_pkg``, 8 in this build as the first synthesis set it, 16 and 32 are also
 supported). The power unit rounds and squares the lane sums and adds them into
 the profile memories. At the end of a window the cancel pipeline runs the
 search passes on the profile, and the report queue sends the results.
@@ -405,15 +405,17 @@ effect of a ``CODE_NUM`` or ``USER_OFFSET`` write.
 Window timing
 ~~~~~~~~~~~~~
 
-With ``rpt_ready`` high and the dump off, the worst case at L = 16 after the
-last segment of a window is:
+With ``rpt_ready`` high and the dump off, the worst case after the last
+segment of a window is, at L = 8 (L = 16 in parentheses):
 
-* correlation of four users, 4 x 4,224 = 16,896 cycles,
+* correlation of four users, 4 x 8,320 = 33,280 cycles (4 x 4,224 = 16,896),
 * eight passes for each of four users, 4 x 8 x 264 = 8,448 cycles,
 * a few tens of cycles to drain the power unit and start each search.
 
-That is 25,344 cycles plus the pipeline fill. The dump adds 256 records per
-user, or 1,024 cycles, and brings the total to about 26,400 cycles. The next
+That is 41,728 cycles (25,344) plus the pipeline fill. The dump adds 256
+records per user, or 1,024 cycles. The figures below were worked at L = 16;
+at L = 8 the same reasoning holds with the longer correlation, and the
+window still ends well inside the 76,800-cycle slot. The next
 segment can already be in the other buffer by then, and the one after it
 comes a slot (76,800 cycles) later. Even after ``SEG_OFFSET`` moves from its
 highest to its lowest value at a window start, the search (26,400 cycles) and
@@ -712,7 +714,10 @@ divide by 0.53.
      - about 0.45 mm2
 
 With the estimate, the core is (0.45 + 0.65) / 0.53 = 2.07 mm2, or about
-1,820 x 1,140 um. The first synthesis fixes the figure, and runs/ records it.
+1,820 x 1,140 um. The first synthesis at L = 8 fixed the figure: 0.551 mm2 of
+cells counted with scan flops and clock gates, so the core is
+(0.551 + 0.647) / 0.53 = 2.27 mm2, 1,905.60 x 1,190.70 um (runs, runs 01 and
+02).
 
 Data flows west to east along a middle band, and the macros line the south
 and north edges with their pins (all on one long edge) facing the band. On
