@@ -418,9 +418,12 @@ at L = 8 the same reasoning holds with the longer correlation, and the
 window still ends well inside the 76,800-cycle slot. The next
 segment can already be in the other buffer by then, and the one after it
 comes a slot (76,800 cycles) later. Even after ``SEG_OFFSET`` moves from its
-highest to its lowest value at a window start, the search (26,400 cycles) and
-then the waiting segment (16,896 cycles) are done in about 43,300 cycles, so
-standard slots with ``rpt_ready`` high cause no overrun.
+highest to its lowest value at a window start, the correlation and search
+(42,752 cycles at L = 8 with the dump) and then the waiting segment (33,280)
+are done in about 76,000 cycles, inside one slot. The buffer of the window's
+last segment is free again once that segment has been correlated, long before
+the segment after the waiting one arrives, so standard slots with
+``rpt_ready`` high cause no overrun.
 
 Report queue
 ------------
