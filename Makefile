@@ -146,7 +146,7 @@ ci-model:
 	diff -r -q tests/cases $(B)/cases --exclude=floorplan
 
 ci-function:
-	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
+	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
 	tests/fourstate/run.sh
 
 ci-flow: place
