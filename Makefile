@@ -154,3 +154,28 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	! $(MAKE) --no-print-directory check-floorplan CHECK_INPUT=tests/cases/floorplan/wrong_sides.def \
 	  CHECK_GROUPS="macros pins" > $(B)/check_wrong_sides.log 2>&1 || { echo "floorplan check passed a bad input"; exit 1; }
+
+# Sign-off
+# Rebuilds every result that the configuration reads, runs the whole sign-off
+# and then the project's own checks. A miss stands in signoff/pending.
+.PHONY: signoff own-checks
+signoff: gds views
+	status=0; \
+	$(SIGNOFF) run signoff/mps.toml --out $(CI_OUT)/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Each check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := "tests/scan/run.sh $(B)/6_final.odb" \
+  "tests/fourstate/run.sh" \
+  "$(MAKE) --no-print-directory check-floorplan CHECK_INPUT=$(B)/6_final.odb" \
+  "$(MAKE) --no-print-directory clock-report" \
+  "$(MAKE) --no-print-directory slice-check"
+
+own-checks: $(B)/6_final.odb
+	failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if bash -c "$$check"; then echo "OWN PASS $$check"; else echo "OWN FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	test $$failed = 0

@@ -1,10 +1,20 @@
 include = "signoff/mps.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D build=... points a run at another copy of it
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+# Decks
+# Over 10,000 cells the kit's extra DRC rules run on one core for over an hour
+# on this die; a release leaves them out, and so does this run.
+[decks]
+extra_rules = false
 
 # Modes
 

@@ -8,6 +8,12 @@ file delete -force $report
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port buffers
+# Each switching port meets one buffer, so the pins see a known cell whatever sits behind them.
+# The chains are stitched by now, so scan_in and scan_out get theirs too. buffer_ports leaves
+# out the inputs under case analysis (test_mode), which are constant in every mode.
+buffer_ports -inputs -outputs
+
 # Legalize and repair setup
 # The sliced registers stay locked in their slots while the rest moves around them.
 detailed_placement
