@@ -41,3 +41,11 @@ the stage was not reached.
      - not run
      - not run
      - 1,233,493
+   * - 03 first route and whole sign-off
+     - GDS, sign-off
+     - +0.445 (extracted, propagated clocks)
+     - 0.00
+     - +0.041 (fast)
+     - 0
+     - 0 router markers; kit deck unfinished (run 03)
+     - 1,288,433
