@@ -49,3 +49,11 @@ the stage was not reached.
      - 0
      - 0 router markers; kit deck unfinished (run 03)
      - 1,288,433
+   * - 04 second route and whole sign-off
+     - GDS, sign-off (FAIL on electrical only)
+     - +0.385 (extracted, propagated clocks)
+     - 0.00
+     - +0.084 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,269,000 core; 647,390 cells

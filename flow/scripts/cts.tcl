@@ -81,15 +81,15 @@ note [format "west channel at x %.1f um, band from y %.1f to %.1f um" $channel_x
 # Buffer chains
 # A chain runs from one point to another, first along y and then along x, with a buffer at least
 # every step um and the last one at the far end. It returns the net that the last buffer drives.
-# At the slow corner a stage costs about 0.1 ns in the buffer itself and little in 400 um of
-# wire, so the stages are long.
-set trunk_cell sg13g2_buf_16
-set branch_cell sg13g2_buf_8
-set step 400.0
+# At the slow corner a stage costs about 0.12 ns in the buffer itself and less than that in 600 um
+# of wire, so the stages are long.
+set clock_cell sg13g2_buf_16
+set step 600.0
 set buffer_count 0
-proc add_buffer {master x y input} {
+proc add_buffer {input x y {prefix clk_trunk}} {
+  set master $::clock_cell
   set block [ord::get_db_block]
-  set name clk_trunk_[incr ::buffer_count]
+  set name ${prefix}_[incr ::buffer_count]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
@@ -99,7 +99,7 @@ proc add_buffer {master x y input} {
   [$inst findITerm X] connect $output
   return $output
 }
-proc chain {master input from to} {
+proc chain {input from to} {
   lassign $from x0 y0
   lassign $to x1 y1
   set vertical [expr {abs($y1 - $y0)}]
@@ -115,7 +115,7 @@ proc chain {master input from to} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical)}]
       set y $y1
     }
-    set net [add_buffer $master $x $y $net]
+    set net [add_buffer $net $x $y]
   }
   return $net
 }
@@ -131,7 +131,7 @@ proc spine {input x half_width level} {
   }
   foreach side {-1 1} {
     set child_x [expr {$x + $side * $half_width / 2}]
-    set net [chain $::trunk_cell $input [list $x $::band_y] [list $child_x $::band_y]]
+    set net [chain $input [list $x $::band_y] [list $child_x $::band_y]]
     spine $net $child_x [expr {$half_width / 2}] [expr {$level + 1}]
   }
 }
@@ -159,9 +159,9 @@ set hub_x [expr {($sink_x0 + $sink_x1) / 2}]
 
 # Trunk from the pin, north in the west channel, then east along the band to the hub
 $clock_net setSigType CLOCK
-set root [add_buffer $trunk_cell $channel_x $pin_y $clock_net]
-set north [chain $trunk_cell $root [list $channel_x $pin_y] [list $channel_x $band_y]]
-set hub [chain $trunk_cell $north [list $channel_x $band_y] [list $hub_x $band_y]]
+set root [add_buffer $clock_net $channel_x $pin_y]
+set north [chain $root [list $channel_x $pin_y] [list $channel_x $band_y]]
+set hub [chain $north [list $channel_x $band_y] [list $hub_x $band_y]]
 spine $hub $hub_x [expr {($sink_x1 - $sink_x0) / 2}] 0
 set taps [lmap node [lsort -real -index 1 $spine_nodes] {
   if {[lindex $node 0] != $levels} continue
@@ -188,7 +188,7 @@ set stripe_nets {}
 set stripe_roots {}
 foreach tap $taps {
   lassign $tap x net
-  lappend stripe_nets [add_buffer $branch_cell $x $band_y $net]
+  lappend stripe_nets [add_buffer $net $x $band_y]
   lappend stripe_roots clk_trunk_$buffer_count
 }
 set stripe_sinks [lrepeat [llength $taps] {}]
@@ -214,13 +214,25 @@ foreach iterm [concat $gates $macros] {
     set end_x [expr {$x > $core_x1 - $halo ? $x - $halo : ($x < $core_x0 + $halo ? $x + $halo : $x)}]
     set kind macro
   } else {
-    lassign [nearest_node $gate_level $x] start_x start_net
-    set end_x $x
-    set end_y $y
+    # The gate moves to the middle of its registers, where its leaf tree starts
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [pin_xy $load] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr loads
+    }
+    set end_x [expr {$sum_x / $loads}]
+    set end_y [expr {$sum_y / $loads}]
+    $inst setLocation [expr {round($end_x * $dbu)}] [expr {round($end_y * $dbu)}]
+    lassign [nearest_node $gate_level $end_x] start_x start_net
     set kind gate
   }
   set first clk_trunk_[expr {$buffer_count + 1}]
-  set net [chain $branch_cell $start_net [list $start_x $band_y] [list $end_x $end_y]]
+  set net [chain $start_net [list $start_x $band_y] [list $end_x $end_y]]
   $iterm disconnect
   $iterm connect $net
   if {$kind eq "gate"} {
@@ -239,42 +251,91 @@ foreach iterm [concat $gates $macros] {
 }
 foreach node $spine_nodes {
   lassign $node level x net
-  set fanout [expr {[llength [$net getITerms]]}]
+  set fanout [llength [$net getITerms]]
   if {$fanout > 8} {
     error [format "the spine node at x %.1f um drives %d branches, more than the fanout limit of 8" $x $fanout]
   }
 }
 
+# Ring clock
+# A buffer at the pin drives one buffer for each group of at most 40 registers, taken from west to
+# east, and each group gets its own leaf tree. Left to the tree builder alone, the ring clock's
+# root drove the 32 buffers of its last level directly, four times the fanout limit.
+set ring_net [[$block findBTerm ring_clk] getNet]
+$ring_net setSigType CLOCK
+set ring_sinks {}
+foreach iterm [$ring_net getITerms] {
+  if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+    error "ring_clk reaches [[$iterm getInst] getName], which is not a register"
+  }
+  lassign [pin_xy $iterm] x y
+  lappend ring_sinks [list $x $y $iterm]
+}
+set ring_sinks [lsort -real -index 0 $ring_sinks]
+set ring_pin [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_root [add_buffer $ring_net [expr {min($core_x1, [um [$ring_pin xMin]])}] [um [expr {([$ring_pin yMin] + [$ring_pin yMax]) / 2}]] ring_clk_trunk]
+set group_size 40
+set group_count [expr {int(ceil([llength $ring_sinks] / double($group_size)))}]
+for {set group 0} {$group < $group_count} {incr group} {
+  set members [lrange $ring_sinks [expr {$group * [llength $ring_sinks] / $group_count}] [expr {($group + 1) * [llength $ring_sinks] / $group_count - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign $member x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set group_net [add_buffer $ring_root [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] ring_clk_trunk]
+  foreach member $members {
+    set iterm [lindex $member 2]
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  lappend tree_nets [$group_net getName]
+}
+note [format "ring_clk: %d registers in %d groups" [llength $ring_sinks] $group_count]
+
 # Leaf trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -repair_clock_nets
 global_connect
 
+# Legal places for the new buffers
+# The sliced registers stay in their slots. The clocks are propagated before the estimate,
+# which leaves ideal clock nets without wires.
+proc legalize {} {
+  lock_slices LOCKED
+  detailed_placement
+  lock_slices PLACED
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+legalize
 
 # Balance
-# Every branch of registers is brought to the latest one, measured midway between its earliest
-# and latest sink, by buffers added ahead of its first buffer. The SRAMs are then brought to a
-# fixed lead on the registers' mean, because their read data is the tightest setup path and
-# their input hold times are the tightest hold paths. A round of padding costs a full timing
-# update, so each round adds every branch's pads at once.
+# Pads ahead of a branch's first buffer bring every branch of registers to the one that was
+# latest before any pad, measured midway between its earliest and latest sink, and every SRAM to
+# a fixed lead on the registers' mean. The SRAMs lead because their read data is the tightest
+# setup path and their input hold times are the tightest hold paths.
+# The pads are the trunk's own cell, so that a branch loads the spine as before. The first pad
+# of a branch adds little, because it sharpens the slow edge at the branch's first buffer, so
+# each round adds at most three pads and measures every branch again.
 set macro_lead 0.25
-set pad_cell sg13g2_buf_4
+set pad_cell $clock_cell
 set pad_count 0
-proc branch_middle {name} {
-  set low {}
-  set high {}
-  foreach pin [dict get $::branches $name sinks] {
-    set latency [sink_latency $pin slow]
-    set low [expr {$low eq {} ? $latency : min($low, $latency)}]
-    set high [expr {$high eq {} ? $latency : max($high, $latency)}]
+proc measure_branches {} {
+  update_arrivals
+  set found {}
+  dict for {name branch} $::branches {
+    set latencies [lmap pin [dict get $branch sinks] {sink_latency $pin slow}]
+    if {$latencies eq {}} continue
+    dict set found $name [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+      [tcl::mathop::+ {*}$latencies] [llength $latencies]]
   }
-  return [expr {($low + $high) / 2}]
+  return $found
 }
 proc add_pad {name} {
   set block [ord::get_db_block]
@@ -290,76 +351,63 @@ proc add_pad {name} {
   [$pad findITerm X] connect $net
   [$first findITerm A] connect $net
 }
-proc pad_to {targets} {
-  set unit [dict map {name target} $targets {expr {0.1}}]
-  set middles [dict map {name target} $targets {branch_middle $name}]
-  for {set round 0} {$round < 4} {incr round} {
-    set added {}
-    dict for {name target} $targets {
-      set count [expr {int(floor(($target - [dict get $middles $name]) / [dict get $unit $name] + 0.5))}]
-      for {set index 0} {$index < $count} {incr index} {
-        add_pad $name
-      }
-      if {$count > 0} {
-        dict set added $name $count
-      }
+
+set unit {}
+set added {}
+for {set round 0} {$round < 10} {incr round} {
+  set measured [measure_branches]
+  set middles [dict map {name figures} $measured {
+    lassign $figures low high
+    expr {($low + $high) / 2}
+  }]
+  dict for {name count} $added {
+    dict set unit $name [expr {min(0.2, max(0.06, ([dict get $middles $name] - [dict get $before $name]) / $count))}]
+  }
+  set total 0.0
+  set count 0
+  set latest 0.0
+  dict for {name figures} $measured {
+    if {[dict get $branches $name kind] ne "registers"} continue
+    set total [expr {$total + [lindex $figures 2]}]
+    incr count [lindex $figures 3]
+    set latest [expr {max($latest, [dict get $middles $name])}]
+  }
+  set register_mean [expr {$total / $count}]
+  if {$round == 0} {
+    set register_target $latest
+  }
+
+  set before $middles
+  set added {}
+  dict for {name middle} $middles {
+    if {[dict get $branches $name kind] eq "registers"} {
+      set target $register_target
+    } else {
+      set target [expr {$register_mean - $macro_lead}]
     }
-    if {$added eq {}} {
-      return
+    set step_delay [expr {[dict exists $unit $name] ? [dict get $unit $name] : 0.1}]
+    set pads [expr {min(3, int(floor(($target - $middle) / $step_delay + 0.5)))}]
+    for {set index 0} {$index < $pads} {incr index} {
+      add_pad $name
     }
-    dict for {name count} $added {
-      set middle [branch_middle $name]
-      dict set unit $name [expr {max(0.03, ($middle - [dict get $middles $name]) / $count)}]
-      dict set middles $name $middle
+    if {$pads > 0} {
+      dict set added $name $pads
     }
   }
+  if {$added eq {}} break
+  legalize
+}
+if {$added ne {}} {
+  set measured [measure_branches]
 }
 
-set middles {}
-dict for {name branch} $branches {
-  if {[dict get $branch kind] eq "registers" && [dict get $branch sinks] ne {}} {
-    dict set middles $name [branch_middle $name]
-  }
-}
-set target [tcl::mathfunc::max {*}[dict values $middles]]
-pad_to [dict map {name middle} $middles {set target}]
-
-set total 0.0
-set count 0
-dict for {name branch} $branches {
-  if {[dict get $branch kind] ne "registers"} continue
-  foreach pin [dict get $branch sinks] {
-    set total [expr {$total + [sink_latency $pin slow]}]
-    incr count
-  }
-}
-set register_mean [expr {$total / $count}]
-set targets {}
-dict for {name branch} $branches {
-  if {[dict get $branch kind] eq "macro"} {
-    dict set targets $name [expr {$register_mean - $macro_lead}]
-  }
-}
-pad_to $targets
-note [format "balance: %d pad buffers, register mean %.3f ns at the slow corner, SRAM lead %.2f ns" $pad_count $register_mean $macro_lead]
-dict for {name branch} $branches {
-  if {[dict get $branch sinks] eq {}} continue
-  set low {}
-  set high {}
-  foreach pin [dict get $branch sinks] {
-    set latency [sink_latency $pin slow]
-    set low [expr {$low eq {} ? $latency : min($low, $latency)}]
-    set high [expr {$high eq {} ? $latency : max($high, $latency)}]
-  }
-  note [format "  %-14s %-9s %5d sinks  %.3f to %.3f ns" $name [dict get $branch kind] [llength [dict get $branch sinks]] $low $high]
+note [format "balance: %d pad buffers in %d rounds, register mean %.3f ns at the slow corner, SRAM lead %.2f ns" \
+  $pad_count $round $register_mean $macro_lead]
+dict for {name figures} $measured {
+  lassign $figures low high total count
+  note [format "  %-14s %-9s %5d sinks  %.3f to %.3f ns" $name [dict get $branches $name kind] $count $low $high]
 }
 note "clock tree built after [elapsed] s"
-
-# Legal places for the new buffers
-# The sliced registers stay in their slots.
-lock_slices LOCKED
-detailed_placement
-lock_slices PLACED
 global_connect
 
 # Timing repair at both corners, with port budgets against the built tree
@@ -368,16 +416,14 @@ estimate_parasitics -placement
 note "constraints read again after [elapsed] s"
 note "after the tree: setup [corner_slack max slow] ns slow, [corner_slack max fast] ns fast; hold [corner_slack min slow] ns slow, [corner_slack min fast] ns fast"
 
+# Hold is repaired to 0.1 ns, because a margin of 0.03 ns has been seen to leave nothing at sign-off.
 set setup_margin 0.05
 set hold_margin 0.10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-lock_slices LOCKED
-detailed_placement
-lock_slices PLACED
+legalize
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
 note "repair done after [elapsed] s"
 note "after repair: setup [corner_slack max slow] ns slow, [corner_slack max fast] ns fast; hold [corner_slack min slow] ns slow, [corner_slack min fast] ns fast"
 

@@ -1,10 +1,12 @@
 # Corner parasitics, clock latency and slice locks for the stages after placement
 
 # Wire parasitics by corner
-# The platform's layer values are nominal. We take 12% more wire capacitance at the slow corner and
-# 12% less at the fast one, the spread that sign-off applies to the kit's extraction rules.
-foreach {name scale} {slow 1.12 fast 0.88} {
+# The platform's layer values and the kit's extraction rules are nominal. We take 12% more wire
+# capacitance at the slow corner and 12% less at the fast one, the spread that sign-off applies.
+set capacitance_scale {slow 1.12 fast 0.88}
+foreach {name scale} $capacitance_scale {
   set scene [sta::find_scene $name]
+  if {$scene eq "NULL"} continue
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] == 0} continue
     est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
@@ -22,9 +24,13 @@ foreach {name scale} {slow 1.12 fast 0.88} {
 
 # Clock latency of a sink pin at one corner, in ns
 # The value lies midway between the early and the late arrival of the rising edge, so the
-# derates cancel and a figure can be held against a nominal limit.
-proc sink_latency {pin corner} {
+# derates cancel and a figure can be held against a nominal limit. Call update_arrivals once
+# after any change, since it scans every endpoint.
+proc update_arrivals {} {
+  sta::worst_slack_cmd min
   sta::worst_slack_cmd max
+}
+proc sink_latency {pin corner} {
   set early {}
   set late {}
   set vertex [lindex [$pin vertices] 0]
@@ -46,6 +52,26 @@ proc sink_latency {pin corner} {
     error "no clock arrival at [get_full_name $pin] at the $corner corner"
   }
   return [expr {($early + $late) / 2}]
+}
+
+# Extracted parasitics of one corner
+# The extraction rules have one corner, so the SPEF's capacitance unit carries the corner's spread.
+proc write_corner_spef {corner file} {
+  set nominal $file.nominal
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $nominal
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  file delete $nominal
+  set scale [dict get $::capacitance_scale $corner]
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    error "$nominal has no capacitance unit of 1 PF"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # Sliced registers hold their slots through every legalization

@@ -1,0 +1,98 @@
+# Clock tree, routing, layout checks and hand-off views, included by the Makefile
+
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_GDS := $(foreach m,512x64 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(m)_c2_bm_bist.gds)
+VIEWS := $(B)/views
+
+.PHONY: cts global_route detail_route route gds views clock-report slice-check
+
+# Clock tree
+$(B)/cts.stamp: $(SCRIPTS)/cts.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/3_4_place_detail.odb FORCE
+	$(stamp)
+
+$(B)/4_1_cts.odb: $(B)/cts.stamp
+	$(call openroad_stage,cts.tcl)
+
+cts: $(B)/4_1_cts.odb
+
+# Routing
+$(B)/global_route.stamp: $(SCRIPTS)/global_route.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/4_1_cts.odb FORCE
+	$(stamp)
+
+$(B)/5_1_grt.odb: $(B)/global_route.stamp
+	$(call openroad_stage,global_route.tcl)
+
+$(B)/detail_route.stamp: $(SCRIPTS)/detail_route.tcl $(COMMON) $(B)/5_1_grt.odb FORCE
+	$(stamp)
+
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v &: $(B)/detail_route.stamp
+	$(call openroad_stage,detail_route.tcl)
+
+global_route: $(B)/5_1_grt.odb
+detail_route: $(B)/6_final.odb
+route: detail_route
+
+# GDS
+# The technology file is written next to the DEF, because KLayout finds the LEF files relative
+# to the DEF's folder and loses the vias without an error otherwise.
+$(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,512x64 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
+	  --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM layouts hold empty bit-cell placeholders, which the merge is told to accept.
+$(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt $(SRAM_GDS)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(TIME) $(KLAYOUT) -zz -rd design_name=mps -rd in_def=$< \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/6_gds.log
+
+gds: $(B)/6_final.gds
+
+# Layout checks
+# Each writes its report only when it passes, so make runs it again until it does.
+$(B)/reports/clock_report_cts.txt: $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/4_1_cts.odb
+	CLOCK_INPUT=$(B)/4_1_cts.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(B)/reports/clock_report_final.txt: $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/6_final.odb
+	CLOCK_INPUT=$(B)/6_final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(B)/reports/slice_check_place.txt: $(SCRIPTS)/slice_check.tcl flow/slices.tcl $(B)/3_4_place_detail.odb
+	SLICE_INPUT=$(B)/3_4_place_detail.odb $(OPENROAD) -exit -no_init $< 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(B)/reports/slice_check_route.txt: $(SCRIPTS)/slice_check.tcl flow/slices.tcl $(B)/6_final.odb
+	SLICE_INPUT=$(B)/6_final.odb $(OPENROAD) -exit -no_init $< 2>&1 | tee $@.log
+	mv $@.log $@
+
+# The routed design is checked too once it exists.
+clock-report: $(B)/reports/clock_report_cts.txt $(if $(wildcard $(B)/6_final.odb),$(B)/reports/clock_report_final.txt)
+
+slice-check: $(B)/reports/slice_check_place.txt $(if $(wildcard $(B)/6_final.odb),$(B)/reports/slice_check_route.txt)
+
+# Hand-off views
+# Each corner's timing model is written in a session that loads only that corner, because with
+# both loaded the fast model takes the slow clock-to-output delays.
+$(VIEWS)/mps_slow.lib $(VIEWS)/mps_slow.spef &: $(SCRIPTS)/views.tcl $(SCRIPTS)/post_place.tcl $(SDC) $(B)/6_final.odb
+	@mkdir -p $(VIEWS) $(B)/logs
+	MPS_VIEW=slow $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $(B)/logs/views_slow.log
+
+$(VIEWS)/mps_fast.lib $(VIEWS)/mps_fast.spef &: $(SCRIPTS)/views.tcl $(SCRIPTS)/post_place.tcl $(SDC) $(B)/6_final.odb
+	@mkdir -p $(VIEWS) $(B)/logs
+	MPS_VIEW=fast $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $(B)/logs/views_fast.log
+
+$(VIEWS)/mps.lef $(VIEWS)/mps.sdc $(VIEWS)/mps.v &: $(SCRIPTS)/views.tcl $(COMMON) $(B)/6_final.odb $(B)/6_final.v $(VIEWS)/mps_slow.spef $(VIEWS)/mps_fast.spef
+	@mkdir -p $(VIEWS) $(B)/logs
+	MPS_VIEW=abstract $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $(B)/logs/views_abstract.log
+
+$(VIEWS)/mps.gds: $(B)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(foreach f,mps.gds mps.lef mps.v mps.sdc mps_slow.lib mps_fast.lib mps_slow.spef mps_fast.spef,$(VIEWS)/$(f))

@@ -19,34 +19,59 @@ cancel pipeline's slices near the north row.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`),
-on commit `465fd06` and later commits that changed no RTL or flow script.
+Figures come from commit `29e8d1a` of the RTL, constraints and flow (RTL
+unchanged since `102bbfa`), except that `global_route.tcl` in the repository
+is newer than the build that was signed off (see runs/04). Each names the
+run that gave it; records are in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 115.2 MHz (8.680 ns) | placed setup WNS 0.00 ns, ideal clocks | runs/02 |
+| Clock, setup at slow (1.08 V, 125 C), 5% OCV | 8.680 ns, slack >= 0 | +0.385 ns func, +13.55 ns shift | runs/04, sign-off |
+| Hold, slow / typical / fast | slack >= 0 | +0.224 / +0.138 / +0.084 ns | runs/04, sign-off |
 | Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 | bench workload |
-| Four users' correlation | within half a slot (38,400) | 33,284 from last chip | bench workload |
+| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | bench workload |
 | Cancel pass | at most 264 cycles | 263 | bench workload |
-| Paths and profiles | bit-exact against the model | 12 of 12 bench runs pass | `signoff --only bench` |
-| Placed cells | about 31,000 | 39,483 (3,914 buffers) | runs/02 |
-| Starting utilization, outline | 53%, 1.6:1 | 52.8%, 1905.60 x 1190.70 um core | runs/02 |
-| Slices | every sliced register within one row | 1,048 registers, largest move 0.00 um | runs/02 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | not measured yet | |
-| Static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs, RTL and both netlists | runs/04, sign-off |
+| Placed cells | about 31,000 | 41,645 (30,751 logic cells at synthesis) | runs/04 |
+| Starting utilization, outline | 53%, 1.6:1 | 52.8%, core 1905.60 x 1190.70 um | runs/02 |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 1.965 ns, 0.442 ns | runs/04, clock_report.tcl |
+| SRAM clock lead | about 0.3 ns | 0.233 to 0.349 ns | runs/04 |
+| Static IR drop | 3% per rail | 0.077% (fed at every TopMetal1 pin) | runs/04, sign-off |
+| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | runs/04, slice_check.tcl |
+| DRC, LVS, antennas | clean | clean (kit deck without the extra rules) | runs/04, sign-off |
+| Slew, capacitance, fanout | Liberty limits | **7 SRAM outputs over 64 fF (82.0 fF worst)** | runs/04, sign-off |
+| Power in the workload | | 30.98 mW | runs/04, sign-off |
 
 ## Closed and open
 
-Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
-the review table (`doc/design_review.rst`, R1 to R17), the bit-exact model
-(`model/`), the full RTL at 8 lanes, the top-level bench with twelve runs,
-mutants (29 of 30 and 17 of 20 on the default draw), line and branch coverage
-(100% with four listed exclusions), constraints for `func` and `shift`, and the
-flow through detailed placement with the floorplan check.
+The design is **not signed off**. The last whole run (runs/04) gave SIGNOFF
+FAIL with 28 checks passed and one failed, `electrical`, on the capacitance of
+seven SRAM data outputs. The miss stands in `signoff/pending` with its figure.
+The fix (a buffer at each long SRAM output pin) is in `global_route.tcl` but
+has not been through routing and sign-off yet.
 
-Open: clock tree, routing, GDS, the full sign-off run and the hand-off views.
-The design is not signed off.
+RTL freeze: the RTL is frozen at commit `102bbfa`. Any later RTL change needs
+a reason from a report, a review row or a failing test. CI runs coverage with
+the bench and mutants.
+
+Closed: the specification (`doc/spec.rst`), the interface
+(`doc/interface.rst`), the review table (`doc/design_review.rst`, R1 to R17,
+each with a passing bench run or flow check), the bit-exact model, the full
+RTL at 8 lanes, the bench (12 runs, 100% line and branch coverage with four
+listed exclusions, mutants 29 of 30 and 17 of 20), constraints for `func` and
+`shift`, the flow to GDS, and the project's own checks: four-state
+simulation, scan shift simulation, floorplan check, insertion delay and skew,
+and the slice check. Each own check was seen to fail once on a bad input.
+
+Open:
+- `electrical` capacitance on the SRAM data outputs (signoff/pending).
+- The kit's extra DRC rules were not run: over 10,000 cells they run on one
+  core each for over an hour on this die, and a release leaves them out
+  (`[decks] extra_rules = false`).
+- The hand-off views (`make views`) are scripted but were not rebuilt from
+  the signed-off database in this round.
+- Placed cells are 41,645 against about 31,000 asked for; 8 lanes is the
+  smallest lane count the plan allows (runs/01).
 
 ## Building and testing
 
@@ -55,7 +80,8 @@ Tools the project needs, all used where the machine installs them:
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run`:
+The test command, which CI runs through `.ci/run` (about 7 minutes at 8
+threads):
 
     make ci
 
@@ -65,9 +91,13 @@ lock,design,bench,mutants`, the four-state simulation (`tests/fourstate`),
 the flow through detailed placement, `signoff run --early` on the placed
 database, and the floorplan check with its failing case.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, and `tests/scan/run.sh DATABASE` for the scan shift
-simulation. `build/` holds every result and is never committed.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make gds`, `make views` (GDS, LEF, netlist, SDC, Liberty and
+SPEF for the slow and fast corners, each corner in a session of its own),
+`make check-floorplan`, `make clock-report`, `make slice-check`, and
+`make signoff`, which rebuilds everything from a clean checkout, runs the whole
+sign-off and then the project's own checks (several hours). `build/` holds
+every result and is never committed.
 
 ## Layout
 
