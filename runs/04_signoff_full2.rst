@@ -78,3 +78,19 @@ towards the cancel pipeline and the power unit. The next step, already in
 ``global_route.tcl``, puts a ``sg13g2_buf_4`` just outside the keep-out of
 each SRAM output pin whose loads lie far away, before global routing. The
 port buffers of run 03's miss are in and ``port_buffers`` passed.
+
+Check of the next fix
+---------------------
+
+A second routed build, made in a scratch folder from the older placement
+(without port buffers) but with the SRAM output buffers of the committed
+``global_route.tcl`` (54 outputs buffered), was checked with
+``signoff run signoff/mps.toml --only electrical`` (out folder
+``elec_route2``)::
+
+   fail port_buffers: 58 ports meet logic with no buffer or pad between: ring_rst_n, rpt_data[0], ...
+   fail pending/capacitance/*: nothing fails under the pending row mps:electrical:capacitance/*: remove the row
+
+So the pin buffers clear the capacitance miss, and that build lacked only the
+port buffers that run 04's placement has. No build with both has been routed
+and signed off yet; that is the next run.
