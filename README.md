@@ -47,8 +47,10 @@ run that gave it; records are in `runs/`.
 The design is **not signed off**. The last whole run (runs/04) gave SIGNOFF
 FAIL with 28 checks passed and one failed, `electrical`, on the capacitance of
 seven SRAM data outputs. The miss stands in `signoff/pending` with its figure.
-The fix (a buffer at each long SRAM output pin) is in `global_route.tcl` but
-has not been through routing and sign-off yet.
+The fix (a buffer at each long SRAM output pin) is in `global_route.tcl`. On
+a scratch build that had the buffers but not the port buffers, `electrical`
+showed no capacitance miss (runs/04); no build with both has had a whole run
+yet, so no GDS from the committed scripts has been signed off.
 
 RTL freeze: the RTL is frozen at commit `102bbfa`. Any later RTL change needs
 a reason from a report, a review row or a failing test. CI runs coverage with
