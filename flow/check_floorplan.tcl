@@ -473,7 +473,7 @@ if {"chains" in $groups} {
     return 0
   }
 
-  # Scan inputs and outputs reached from a net, through repair buffers
+  # Scan inputs and outputs reached from a net, through repair buffers and hold delay cells
   proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -490,7 +490,7 @@ if {"chains" in $groups} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD" && [is_scan_flop $inst]} {
           lappend found [list flop $inst]
-        } elseif {$pin eq "A" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm X] getNet]
           if {$output ne "NULL"} {
             lappend nets $output

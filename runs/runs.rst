@@ -57,3 +57,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,269,000 core; 647,390 cells
+   * - 05 rebuild with SRAM output buffers, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +0.345 (extracted, propagated clocks)
+     - 0.00
+     - +0.087 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 648,044 cells

@@ -19,38 +19,34 @@ cancel pipeline's slices near the north row.
 
 ## Targets and results
 
-Figures come from commit `29e8d1a` of the RTL, constraints and flow (RTL
-unchanged since `102bbfa`), except that `global_route.tcl` in the repository
-is newer than the build that was signed off (see runs/04). Each names the
-run that gave it; records are in `runs/`.
+Figures come from the whole sign-off run of runs/05 (SIGNOFF PASS), on the
+scripts of commit `7b9773e` and the RTL frozen at `102bbfa`. Each row names
+the run that gave it; records are in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow (1.08 V, 125 C), 5% OCV | 8.680 ns, slack >= 0 | +0.385 ns func, +13.55 ns shift | runs/04, sign-off |
-| Hold, slow / typical / fast | slack >= 0 | +0.224 / +0.138 / +0.084 ns | runs/04, sign-off |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.345 ns func, +13.50 ns shift | runs/05, sign-off |
+| Hold, slow / typical / fast | slack >= 0 | +0.226 / +0.136 / +0.087 ns | runs/05, sign-off |
 | Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 | bench workload |
 | Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | bench workload |
 | Cancel pass | at most 264 cycles | 263 | bench workload |
-| Paths and profiles | bit-exact against the model | 12 of 12 runs, RTL and both netlists | runs/04, sign-off |
-| Placed cells | about 31,000 | 41,645 (30,751 logic cells at synthesis) | runs/04 |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | runs/05, sign-off |
+| Placed cells | about 31,000 | 41,692 (30,751 logic cells at synthesis) | runs/05 |
 | Starting utilization, outline | 53%, 1.6:1 | 52.8%, core 1905.60 x 1190.70 um | runs/02 |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 1.965 ns, 0.442 ns | runs/04, clock_report.tcl |
-| SRAM clock lead | about 0.3 ns | 0.233 to 0.349 ns | runs/04 |
-| Static IR drop | 3% per rail | 0.077% (fed at every TopMetal1 pin) | runs/04, sign-off |
-| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | runs/04, slice_check.tcl |
-| DRC, LVS, antennas | clean | clean (kit deck without the extra rules) | runs/04, sign-off |
-| Slew, capacitance, fanout | Liberty limits | **7 SRAM outputs over 64 fF (82.0 fF worst)** | runs/04, sign-off |
-| Power in the workload | | 30.98 mW | runs/04, sign-off |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 1.973 ns, 0.438 ns | runs/05, clock_report.tcl |
+| SRAM clock lead | about 0.3 ns | 0.23 to 0.35 ns | runs/04 |
+| Static IR drop | 3% per rail | 0.107% (fed at every TopMetal1 pin) | runs/05, sign-off |
+| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | runs/05, slice_check.tcl |
+| DRC, LVS, antennas | clean | 0, 12 of 12, 0 (kit deck without the extra rules) | runs/05, sign-off |
+| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | runs/05, sign-off |
+| Power in the workload | | 30.99 mW | runs/05, sign-off |
 
 ## Closed and open
 
-The design is **not signed off**. The last whole run (runs/04) gave SIGNOFF
-FAIL with 28 checks passed and one failed, `electrical`, on the capacitance of
-seven SRAM data outputs. The miss stands in `signoff/pending` with its figure.
-The fix (a buffer at each long SRAM output pin) is in `global_route.tcl`. On
-a scratch build that had the buffers but not the port buffers, `electrical`
-showed no capacitance miss (runs/04); no build with both has had a whole run
-yet, so no GDS from the committed scripts has been signed off.
+The block is **signed off**: the whole run of runs/05 gave
+`SIGNOFF PASS mps: 29 passed`, and the project's own checks (scan shift
+simulation, four-state simulation, floorplan and scan targets, insertion
+delay and skew, slice check) passed on the same database.
 
 RTL freeze: the RTL is frozen at commit `102bbfa`. Any later RTL change needs
 a reason from a report, a review row or a failing test. CI runs coverage with
@@ -61,19 +57,25 @@ Closed: the specification (`doc/spec.rst`), the interface
 each with a passing bench run or flow check), the bit-exact model, the full
 RTL at 8 lanes, the bench (12 runs, 100% line and branch coverage with four
 listed exclusions, mutants 29 of 30 and 17 of 20), constraints for `func` and
-`shift`, the flow to GDS, and the project's own checks: four-state
-simulation, scan shift simulation, floorplan check, insertion delay and skew,
-and the slice check. Each own check was seen to fail once on a bad input.
+`shift`, the flow to GDS and hand-off views, and the project's own checks,
+each seen to fail once on a bad input.
 
-Open:
-- `electrical` capacitance on the SRAM data outputs (signoff/pending).
+Open and weak points:
 - The kit's extra DRC rules were not run: over 10,000 cells they run on one
   core each for over an hour on this die, and a release leaves them out
   (`[decks] extra_rules = false`).
-- The hand-off views (`make views`) are scripted but were not rebuilt from
-  the signed-off database in this round.
-- Placed cells are 41,645 against about 31,000 asked for; 8 lanes is the
+- Placed cells are 41,692 against about 31,000 asked for; 8 lanes is the
   smallest lane count the plan allows (runs/01).
+- Four mutant survivors are argued unreachable at the ports (a cycle of
+  NOT_READY timing, a register read only in one state, a lane valid that lands
+  on the take edge, a write-through read enable); the tool's proof timed out
+  on them.
+- The static drop is computed with ideal supplies at every TopMetal1 pin; the
+  chip's own drop comes on top.
+- The hand-off views were written from the signed-off database by running
+  `views.tcl` directly; `make views` has not been run from a clean checkout.
+- `make signoff` from a clean checkout has not been run end to end in one go;
+  runs 03 to 05 built the stages in steps.
 
 ## Building and testing
 
@@ -82,8 +84,8 @@ Tools the project needs, all used where the machine installs them:
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (about 7 minutes at 8
-threads):
+The test command, which CI runs through `.ci/run` (7 to 13 minutes at 8
+threads on a clean clone):
 
     make ci
 
