@@ -24,7 +24,8 @@ The project's own checks on this database:
    * - Check
      - Result
    * - insertion delay and skew (``clock_report.tcl``)
-     - PASS, insertion 1.973 ns, skew 0.438 ns over every sink with the SRAMs
+     - PASS, insertion 1.973 ns, skew 0.438 ns over every sink with the SRAMs,
+       which lead the register mean by 0.238 to 0.345 ns
    * - bit slices after routing (``slice_check.tcl``)
      - PASS, 1,048 registers, largest displacement 0.00 um
    * - scan shift simulation (``tests/scan/run.sh``)

@@ -34,7 +34,7 @@ the run that gave it; records are in `runs/`.
 | Placed cells | about 31,000 | 41,692 (30,751 logic cells at synthesis) | runs/05 |
 | Starting utilization, outline | 53%, 1.6:1 | 52.8%, core 1905.60 x 1190.70 um | runs/02 |
 | Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 1.973 ns, 0.438 ns | runs/05, clock_report.tcl |
-| SRAM clock lead | about 0.3 ns | 0.23 to 0.35 ns | runs/04 |
+| SRAM clock lead | about 0.3 ns | 0.238 to 0.345 ns | runs/05, clock_report.tcl |
 | Static IR drop | 3% per rail | 0.107% (fed at every TopMetal1 pin) | runs/05, sign-off |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | runs/05, slice_check.tcl |
 | DRC, LVS, antennas | clean | 0, 12 of 12, 0 (kit deck without the extra rules) | runs/05, sign-off |
