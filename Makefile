@@ -89,7 +89,7 @@ $(B)/place_global.stamp: $(SCRIPTS)/place_global.tcl $(COMMON) $(B)/2_3_pdn.odb 
 $(B)/3_1_place_global.odb: $(B)/place_global.stamp
 	$(call openroad_stage,place_global.tcl)
 
-$(B)/slice.stamp: $(SCRIPTS)/slice.tcl flow/slices.tcl rtl/mps_pkg.sv $(COMMON) $(B)/3_1_place_global.odb FORCE
+$(B)/slice.stamp: $(SCRIPTS)/slice.tcl $(SCRIPTS)/ties.tcl flow/slices.tcl rtl/mps_pkg.sv $(COMMON) $(B)/3_1_place_global.odb FORCE
 	$(stamp)
 
 $(B)/3_2_slice.odb: $(B)/slice.stamp
@@ -144,6 +144,7 @@ ci-model:
 	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
 	diff -r -q tests/cases $(B)/cases --exclude=floorplan
+	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
 
 ci-function:
 	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
@@ -159,9 +160,9 @@ ci-flow: place
 # Rebuilds every result that the configuration reads, runs the whole sign-off
 # and then the project's own checks. A miss stands in signoff/pending.
 .PHONY: signoff own-checks
-signoff: gds views
+signoff: gds views reports
 	status=0; \
-	$(SIGNOFF) run signoff/mps.toml --out $(CI_OUT)/full -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/mps.toml --record --out $(CI_OUT)/full -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -171,6 +172,11 @@ OWN_CHECKS := "tests/scan/run.sh $(B)/6_final.odb" \
   "$(MAKE) --no-print-directory check-floorplan CHECK_INPUT=$(B)/6_final.odb" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory slice-check"
+
+# The kit's extra DRC rules, which the whole run leaves out, on one core
+.PHONY: drc-extra
+drc-extra: gds
+	$(SIGNOFF) run signoff/mps_drc_extra.toml --only drc --out $(CI_OUT)/drc_extra -j 1
 
 own-checks: $(B)/6_final.odb
 	failed=0; \

@@ -87,12 +87,49 @@ $(VIEWS)/mps_fast.lib $(VIEWS)/mps_fast.spef &: $(SCRIPTS)/views.tcl $(SCRIPTS)/
 	@mkdir -p $(VIEWS) $(B)/logs
 	MPS_VIEW=fast $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $(B)/logs/views_fast.log
 
-$(VIEWS)/mps.lef $(VIEWS)/mps.sdc $(VIEWS)/mps.v &: $(SCRIPTS)/views.tcl $(COMMON) $(B)/6_final.odb $(B)/6_final.v $(VIEWS)/mps_slow.spef $(VIEWS)/mps_fast.spef
+$(VIEWS)/mps.lef $(VIEWS)/mps.v &: $(SCRIPTS)/views.tcl $(SCRIPTS)/setup.tcl $(B)/6_final.odb $(B)/6_final.v
 	@mkdir -p $(VIEWS) $(B)/logs
 	MPS_VIEW=abstract $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $(B)/logs/views_abstract.log
+
+# One SDC for each mode, each written in a session of its own and checked to stand alone
+$(VIEWS)/mps_%.sdc: $(SCRIPTS)/views.tcl $(COMMON) flow/mps_%.sdc $(B)/6_final.odb $(VIEWS)/mps_slow.spef $(VIEWS)/mps_fast.spef
+	@mkdir -p $(VIEWS) $(B)/logs
+	MPS_VIEW=$* MPS_SDC=$(abspath flow/mps_$*.sdc) $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $(B)/logs/views_$*.log
+	tests/views/check_sdc.sh $@ || { rm -f $@; exit 1; }
 
 $(VIEWS)/mps.gds: $(B)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-views: $(foreach f,mps.gds mps.lef mps.v mps.sdc mps_slow.lib mps_fast.lib mps_slow.spef mps_fast.spef,$(VIEWS)/$(f))
+views: $(foreach f,mps.gds mps.lef mps.v mps_func.sdc mps_shift.sdc mps_slow.lib mps_fast.lib mps_slow.spef mps_fast.spef,$(VIEWS)/$(f))
+
+# Reports for the run record
+# The cell table counts each stage's cells by class and origin, the endpoint lists come from the
+# views' parasitics with one corner loaded, and the picture is drawn from the routed database.
+CELL_STAGES := 1_synth:synthesis 2_1_floorplan:floorplan 3_4_place_detail:placement 4_1_cts:clock_tree 6_final:route
+
+$(B)/reports/cell_table.rst: $(SCRIPTS)/cell_classes.tcl flow/cell_table.py $(foreach s,$(CELL_STAGES),$(B)/$(word 1,$(subst :, ,$(s))).odb)
+	rm -f $(B)/reports/cell_table.tsv
+	for stage in $(CELL_STAGES); do \
+	  CELL_INPUT=$(B)/$${stage%%:*}.odb CELL_STAGE=$${stage##*:} CELL_TABLE=$(B)/reports/cell_table.tsv \
+	    $(OPENROAD) -exit -no_init $< > $(B)/logs/cell_table_$${stage##*:}.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) flow/cell_table.py $(B)/reports/cell_table.tsv > $@
+
+$(B)/reports/endpoints_func_slow_setup.txt: $(SCRIPTS)/endpoints.tcl flow/mps_func.sdc $(B)/6_final.odb $(VIEWS)/mps_slow.spef
+	MPS_CORNER=slow MPS_SDC=$(abspath flow/mps_func.sdc) $(OPENROAD) -exit -no_init -threads $(THREADS) $< > $(B)/logs/endpoints_slow.log 2>&1
+
+$(B)/reports/endpoints_func_fast_hold.txt: $(SCRIPTS)/endpoints.tcl flow/mps_func.sdc $(B)/6_final.odb $(VIEWS)/mps_fast.spef
+	MPS_CORNER=fast MPS_SDC=$(abspath flow/mps_func.sdc) $(OPENROAD) -exit -no_init -threads $(THREADS) $< > $(B)/logs/endpoints_fast.log 2>&1
+
+$(B)/reports/congestion.txt: $(B)/5_1_grt.odb
+	grep -A10 'Final congestion report' $(B)/logs/5_1_grt.log > $@
+
+$(B)/6_final.png: $(SCRIPTS)/route_boxes.py $(SCRIPTS)/layout_picture.py $(B)/6_final.odb
+	$(OPENROAD) -python -exit $(SCRIPTS)/route_boxes.py 2>&1 | tee $(B)/logs/route_boxes.log
+	$(KLAYOUT) -zz -r $(SCRIPTS)/layout_picture.py -rd boxes_file=$(B)/6_final_boxes.tsv \
+	  -rd png_file=$@ -rd width=1200 -rd height=756
+
+.PHONY: reports
+reports: $(B)/reports/cell_table.rst $(B)/reports/endpoints_func_slow_setup.txt $(B)/reports/endpoints_func_fast_hold.txt \
+  $(B)/reports/congestion.txt $(B)/6_final.png

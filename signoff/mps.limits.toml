@@ -80,3 +80,10 @@ max = 38400
 figure = "user_cycles_ratio"
 value = "bench_user_cycles * bench_lanes / (256 * (256 + bench_lanes / 2))"
 max = 1.0
+
+# Outline at RTL freeze: cells with scan flops and clock gates plus the seven
+# macros at 53% starting utilization, 1.6:1 wide, rounded up to whole rows and
+# sites, with the pin margin (die 1,915.20 x 1,205.82 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2310000

@@ -1,4 +1,4 @@
-# Insertion delay and skew of the clock trees at the slow corner
+# Insertion delay and skew of the clock trees, held to the limits at the slow corner and listed at the fast one
 # Reads CLOCK_INPUT (default: the tree stage's database); CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT
 # in ns may lower the specification's limits for a test.
 source [file dirname [info script]]/setup.tcl
@@ -25,10 +25,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  close [file tempfile spef /tmp/clock_report.spef]
-  write_corner_spef slow $spef
-  read_spef -corner slow $spef
-  file delete $spef
+  foreach corner {slow fast} {
+    close [file tempfile spef /tmp/clock_report.spef]
+    write_corner_spef $corner $spef
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -37,61 +39,68 @@ update_arrivals
 # Sinks: register and SRAM clock pins of each clock
 # A clock gate's latch is no sink of the tree, so the gates are left out.
 set failures 0
-set table {}
-set macro_rows {}
-foreach clock {clk ring_clk} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-      lappend pins $pin
+foreach corner {slow fast} {
+  set table {}
+  set macro_rows {}
+  foreach clock {clk ring_clk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      puts "FAIL clock report: $clock reaches no register"
+      exit 1
+    }
+    set latencies {}
+    set register_sum 0.0
+    set register_count 0
+    set macros {}
+    foreach pin $pins {
+      set latency [sink_latency $pin $corner]
+      lappend latencies $latency
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [get_full_name $pin] $latency]
+      } else {
+        set register_sum [expr {$register_sum + $latency}]
+        incr register_count
+      }
+    }
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    lappend table [list $clock [llength $pins] $low $mean $high [expr {$high - $low}]]
+    set register_mean [expr {$register_count ? $register_sum / $register_count : 0.0}]
+    foreach macro $macros {
+      lassign $macro name latency
+      lappend macro_rows [list $clock $name $latency [expr {$register_mean - $latency}]]
     }
   }
-  if {[llength $pins] == 0} {
-    puts "FAIL clock report: $clock reaches no register"
-    exit 1
-  }
-  set latencies {}
-  set register_sum 0.0
-  set register_count 0
-  set macros {}
-  foreach pin $pins {
-    set latency [sink_latency $pin slow]
-    lappend latencies $latency
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [list [get_full_name $pin] $latency]
-    } else {
-      set register_sum [expr {$register_sum + $latency}]
-      incr register_count
-    }
-  }
-  set low [tcl::mathfunc::min {*}$latencies]
-  set high [tcl::mathfunc::max {*}$latencies]
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  lappend table [list $clock [llength $pins] $low $mean $high [expr {$high - $low}]]
-  set register_mean [expr {$register_count ? $register_sum / $register_count : 0.0}]
-  foreach macro $macros {
-    lassign $macro name latency
-    lappend macro_rows [list $clock $name $latency [expr {$register_mean - $latency}]]
-  }
+  dict set tables $corner $table
+  dict set macro_tables $corner $macro_rows
 }
 
-puts ""
-puts "Clock latency at the slow corner (ns, midway between early and late arrival)"
-puts ""
-puts [format "%-10s %7s %9s %9s %9s %9s" clock sinks min mean max skew]
-foreach row $table {
-  puts [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f" {*}$row]
+dict for {corner table} $tables {
+  puts ""
+  puts "Clock latency at the $corner corner (ns, midway between early and late arrival)"
+  puts ""
+  puts [format "%-10s %7s %9s %9s %9s %9s" clock sinks min mean max skew]
+  foreach row $table {
+    puts [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f" {*}$row]
+  }
+  puts ""
+  puts [format "%-10s %-40s %9s %9s" clock "SRAM clock pin" latency lead]
+  foreach row [dict get $macro_tables $corner] {
+    puts [format "%-10s %-40s %9.3f %9.3f" {*}$row]
+  }
+  puts ""
 }
-puts ""
-puts [format "%-10s %-40s %9s %9s" clock "SRAM clock pin" latency lead]
-foreach row $macro_rows {
-  puts [format "%-10s %-40s %9.3f %9.3f" {*}$row]
-}
-puts ""
 
-# The core clock against the specification's limits
+# The core clock at the slow corner against the specification's limits
+set table [dict get $tables slow]
 lassign [lindex $table 0] clock sinks low mean high skew
 if {$high > $insertion_limit} {
   puts [format "FAIL insertion delay of %s: %.3f ns, above %.3f ns" $clock $high $insertion_limit]

@@ -54,25 +54,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline at 53% and 1.6:1
-# The core is rounded up to whole rows and sites, and the die adds a margin for the pins.
-set utilization 0.53
-set aspect 1.6
+# Outline fixed at the RTL freeze
+# The specification derives it from the frozen netlist: cells with scan flops and clock gates plus
+# the macros at 53% and 1.6:1, rounded up to whole rows and sites, with a margin for the pins. From
+# the freeze on the stage takes these figures as they are and reports the utilization it gets, so
+# that a later netlist cannot move the outline.
 set row_height 3.78
 set site_width 0.48
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_width 1905.60
+set core_height 1190.70
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+foreach {name value grid} [list "core width" $core_width $site_width "core height" $core_height $row_height] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+    error [format "%s %.2f um is not a whole number of %.2f um steps" $name $value $grid]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 note [format "flip-flops %d, counted as their scan flops" $flop_count]
 note [format "clock gates %d" $gate_count]
 note [format "standard-cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
-note [format "core %.2f x %.2f um (%.0f um2), utilization %.1f%%" $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-note [format "die %.2f x %.2f um" $die_width $die_height]
+note [format "core %.2f x %.2f um (%.0f um2), utilization %.1f%%" $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
+note [format "die %.2f x %.2f um (%.0f um2)" $die_width $die_height [expr {$die_width * $die_height}]]
+if {$utilization > 0.60} {
+  error [format "the netlist fills %.1f%% of the frozen core, above the 60%% that placement is set for" [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

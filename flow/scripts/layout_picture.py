@@ -1,4 +1,4 @@
-# Placement picture drawn by KLayout from the outlines that the detailed placement stage lists
+# Layout picture drawn by KLayout from a list of outlines
 import pya
 
 colours = {
@@ -8,6 +8,8 @@ colours = {
     "flop": 0x3a6db3,
     "sliced": 0xe07b00,
     "macro": 0x707070,
+    "strap": 0xd9c36a,
+    "trunk": 0x008a3e,
     "pin": 0xc00000,
 }
 

@@ -188,6 +188,14 @@ dict for {group settings} $slice_groups {
 # The repair buffers of global placement are taken out first, because their nets change.
 remove_buffers
 global_placement -skip_initial_place -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# One tie cell for up to eight loads in a square of 40 um
+source [file dirname [info script]]/ties.tcl
+lassign [share_ties 40.0 8] tie_before tie_after
+note [format "tie cells %d, shared to %d" $tie_before $tie_after]
+if {$tie_after == 0 || $tie_after >= $tie_before} {
+  error "tie cells were not shared: $tie_before before, $tie_after after"
+}
 estimate_parasitics -placement
 repair_design -max_wire_length 400
 global_connect

@@ -47,20 +47,43 @@ if {$view in {slow fast}} {
   exit
 }
 
-if {$view ne "abstract"} {
-  error "MPS_VIEW is '$view', not slow, fast or abstract"
+# Constraints by mode
+# Each mode's SDC is written with the tree built and the port budgets resolved against the extracted
+# layout, so that it stands alone: figures only, no sourced file and no path of this machine.
+if {$view in {func shift}} {
+  source [file dirname [info script]]/setup.tcl
+  read_db $build_dir/6_final.odb
+  read_spef -corner slow $views_dir/mps_slow.spef
+  read_spef -corner fast $views_dir/mps_fast.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views_dir/mps_$view.sdc
+  exit
 }
 
-# Abstract, netlist and constraints
+if {$view ne "abstract"} {
+  error "MPS_VIEW is '$view', not slow, fast, func, shift or abstract"
+}
+
+# Abstract and netlist
+# The abstract blocks Metal1 to Metal5 over the block. write_abstract_lef also blocks all of
+# TopMetal1, where the block has only its supply straps, so that obstruction is taken out and the
+# straps stay as the supply pins.
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/6_final.odb
-write_abstract_lef -bloat_occupied_layers $views_dir/mps.lef
+write_abstract_lef -bloat_occupied_layers $views_dir/mps_full.lef
+set channel [open $views_dir/mps_full.lef]
+set lines [split [read $channel] "\n"]
+close $channel
+set obstruction [lsearch -exact $lines "  OBS"]
+set top_layer [lsearch -start $obstruction -exact $lines "    LAYER TopMetal1 ;"]
+if {$obstruction < 0 || $top_layer < 0 || ![string match "     RECT *" [lindex $lines $top_layer+1]]
+    || [lindex $lines $top_layer+2] ne "  END"} {
+  error "the abstract has no single TopMetal1 obstruction at the end of OBS"
+}
+set channel [open $views_dir/mps.lef w]
+puts -nonewline $channel [join [lreplace $lines $top_layer $top_layer+1] "\n"]
+close $channel
+file delete $views_dir/mps_full.lef
 file copy -force $build_dir/6_final.v $views_dir/mps.v
-
-# The SDC is written with the tree built and the port budgets resolved against the extracted layout.
-read_spef -corner slow $views_dir/mps_slow.spef
-read_spef -corner fast $views_dir/mps_fast.spef
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $views_dir/mps.sdc

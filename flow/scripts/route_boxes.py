@@ -1,0 +1,65 @@
+# Outlines of the routed block for its picture: macros, sliced registers, other cells, the
+# TopMetal1 supply straps and the hand-placed clock trunks with their wires
+import os
+import odb
+
+build_dir = os.environ["MPS_BUILD"]
+database = odb.dbDatabase.create()
+odb.read_db(database, os.path.join(build_dir, "6_final.odb"))
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+trunk_prefixes = ("clk_trunk_", "ring_clk_trunk_", "clk_pad_")
+lines = ["# Routed outlines written by flow/scripts/route_boxes.py: kind, corners in um"]
+
+
+def outline(kind, box, bloat=0.0):
+    lines.append("%s\t%.2f\t%.2f\t%.2f\t%.2f" % (
+        kind, box.xMin() / dbu - bloat, box.yMin() / dbu - bloat,
+        box.xMax() / dbu + bloat, box.yMax() / dbu + bloat))
+
+
+outline("die", block.getDieArea())
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        outline("macro", inst.getBBox())
+    elif master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+        continue
+    elif inst.getName().startswith(trunk_prefixes):
+        outline("trunk", inst.getBBox(), 4.0)
+    elif odb.dbIntProperty.find(inst, "slice_x") is not None:
+        outline("sliced", inst.getBBox())
+    else:
+        outline("cell", inst.getBBox())
+
+# Supply straps
+straps = 0
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if not wire.isVia() and wire.getTechLayer().getName() == "TopMetal1":
+                outline("strap", wire)
+                straps += 1
+
+# Trunk wires
+trunk_shapes = 0
+for net in block.getNets():
+    if not net.getName().startswith(trunk_prefixes) or net.getWire() is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if not shape.shape.isVia():
+                outline("trunk", shape.shape.getBox(), 1.5)
+                trunk_shapes += 1
+
+if straps == 0 or trunk_shapes == 0:
+    raise SystemExit("route_boxes: %d straps and %d trunk wire shapes found" % (straps, trunk_shapes))
+with open(os.path.join(build_dir, "6_final_boxes.tsv"), "w") as listing:
+    listing.write("\n".join(lines) + "\n")
+print("route_boxes: %d outlines, %d straps, %d trunk wire shapes" % (len(lines) - 1, straps, trunk_shapes))
