@@ -149,6 +149,8 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
 	tests/fourstate/run.sh
+	tests/formal/run.sh
+	! tests/formal/run.sh --fault > $(B)/formal_fault.log 2>&1 || { echo "a unit proof passed its fault task"; exit 1; }
 
 ci-flow: place
 	$(SIGNOFF) run signoff/mps.toml --early $(B)/3_4_place_detail.odb --out $(CI_OUT)/ci_early -j $(THREADS)

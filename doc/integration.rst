@@ -1,127 +1,381 @@
 Saltpeter-MPS integration notes
 ===============================
 
-Saltpeter-MPS is delivered as one flat hard block in IHP SG13G2, and the
-receiver ASIC places six copies, one per sector and carrier. These notes give
-what the chip must provide to each copy and what the block hands over. The
-ports, registers and the ring frame are specified in *Saltpeter-MPS
-interface*, and the design in *Saltpeter-MPS specification*.
+Saltpeter-MPS is handed to chip integration as one flat hard block in IHP
+SG13G2, and the receiver ASIC places six copies of it, one per sector and
+carrier. A copy takes samples on its west edge, sends reports and carries the
+configuration ring on its east edge, and has its own clock tree below one
+clock pin at the southwest corner. These notes give what the chip must provide
+to each copy and what it can rely on. Ports, registers and the ring frame are
+specified in *Saltpeter-MPS interface*, and the design with its budgets in
+*Saltpeter-MPS specification*.
 
-Clocks
-------
+Views
+-----
 
-``clk`` is the 115.2 MHz core clock. Its pin is at the southwest corner of the
-block, where the chip's clock spine ends. The block's clock tree is built for
-an insertion delay of at most 2.7 ns to all sinks and a skew of at most
-0.6 ns, to match the finger processors' spine.
-
-``ring_clk`` is the 25 MHz ring clock, asynchronous to ``clk``, with its pin
-on the east edge. In scan shift both clocks run at 25 MHz. Both clocks must
-keep running while either reset is asserted.
-
-Resets
-------
-
-``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted
-at any time and independently of each other. Each is synchronized inside the
-block and takes effect at once. After it rises, the block leaves reset at the
-second rising edge of the clock of that domain. During a reset of one domain
-the other domain and the neighbouring copies on the ring keep running. The
-interface document, section Resets, gives what is seen at the ports.
-
-Configuration ring
-------------------
-
-The six copies are chained, with ``ring_out_data`` and ``ring_out_frame`` of
-one copy driving ``ring_in_data`` and ``ring_in_frame`` of the next, and the
-last copy returning to the ring master. A node forwards each byte one
-``ring_clk`` cycle later. The master addresses the copy at position n in the
-chain (0 for the first) with a hop count of n, so the six copies take hop
-counts 0 to 5. A served frame leaves its node with a hop count of 0xFF and
-passes the remaining nodes unchanged. The frame comes back to the master
-after six ``ring_clk`` cycles of node latency, with the answer in its
-response bytes.
-
-The ring ports have 16 ns of budget each way against ``ring_clk``. Between
-two copies, the block's clock-to-output from the Liberty model, the chip wire
-and the ``ring_clk`` skew between the two copies must fit within the 16 ns
-input budget of the receiving copy. The ring needs the same ``ring_clk`` at
-all copies, but no phase relation to ``clk``.
-
-Port timing
------------
-
-All budgets are counted from the mean clock arrival at the block's registers.
-All ports except ``rpt_ready`` are registered at their pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Ports
-     - Budget
-   * - ``smp_data``, ``smp_valid``, ``smp_sos``, ``smp_sof``
-     - 3.9 ns input delay on ``clk``
-   * - ``rpt_ready``
-     - 3.9 ns input delay on ``clk``, drives logic inside the block
-   * - ``rpt_data``, ``rpt_valid``
-     - 3.5 ns output delay on ``clk``
-   * - ``ring_in_*``, ``ring_out_*``
-     - 16 ns input and output delay on ``ring_clk``
-   * - ``rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-     - half the period of their clock
-
-The budgets assume inputs driven by ``sg13g2_buf_4``, clocks by
-``sg13g2_buf_8``, and a load of 20 fF on each output. The samples, ``rst_n``
-and the test inputs are on the west edge, and the reports, the ring and
-``scan_out`` on the east edge.
-
-Supply
-------
-
-The supply pins are the TopMetal1 straps ``VDD`` and ``VSS`` that run across
-the whole block. Signals inside the block use Metal1 to Metal5 only. The
-block holds its static IR drop within 3% on each rail, measured from these
-pins. The chip's own drop down to the pins adds to that, so the chip grid
-must keep its share of the chip's limit at each copy.
-
-Scan
-----
-
-The block has nine scan chains, stitched by the flow. Chains 0 to 7
-(``scan_in`` and ``scan_out`` bits 0 to 7) are on ``clk``, and chain 8 is on
-``ring_clk``. In functional mode ``test_mode`` and ``scan_en`` are held at 0.
-In scan shift both are 1, both clocks run at 25 MHz, and ``rst_n`` and
-``ring_rst_n`` reach the registers directly. The chain lengths are in the
-flow's scan report. The SRAM macros are outside the chains, their BIST pins
-are tied off, and the block has no memory self-test of its own.
-
-Hand-off views
---------------
-
-``make views`` builds the views for chip integration from the routed
-database. They are produced by the flow.
+The views come from run 06, a clean rebuild of every stage from the checkout
+at commit ``3f048d6``, whose whole sign-off run gave
+``SIGNOFF PASS mps: 28 passed``. Every table in these notes is written from those
+views, the flow's final clock report and its scan chain listing by
+``flow/integration_tables.py``. The script fails when it cannot read a figure,
+and also when a figure breaks its budget (see `Findings`_).
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Layout of the block, macros included
-   * - LEF
-     - Abstract with the outline, pins and blockages
-   * - Liberty
-     - Timing model, one for the slow corner (1.08 V, 125 C) and one for
-       the fast corner (1.32 V, -40 C)
-   * - Netlist
-     - Verilog netlist with the scan chains stitched
-   * - SPEF
-     - Extracted parasitics
-   * - SDC
-     - Constraints for the functional and scan shift modes
+   * - ``mps.gds``
+     - Layout of the block with the seven SRAM macros
+   * - ``mps.lef``
+     - Abstract with the outline, the signal pins, the supply straps as the
+       ``VDD`` and ``VSS`` pins, and the routing obstructions
+   * - ``mps.v``
+     - Verilog netlist with the scan chains stitched and the SRAMs as
+       instances of the kit's macros
+   * - ``mps_slow.lib``
+     - Timing model at 1.08 V and 125 C, cells and SRAMs both from the
+       kit's slow views
+   * - ``mps_fast.lib``
+     - Timing model at 1.32 V, with the cells at -40 C and the SRAMs at
+       -55 C, the temperature of the kit's fast SRAM view
+   * - ``mps_slow.spef``, ``mps_fast.spef``
+     - Extracted parasitics at each corner
+   * - ``mps_func.sdc``, ``mps_shift.sdc``
+     - Constraints in functional mode and in scan shift
 
-The outline is set by the first synthesis, and runs/ records it. The README
-gives the sign-off status and the measured figures against the targets.
+The GDS and the netlist are copies of the signed-off layout and netlist. The
+SDC files are written with the clock tree built and propagated. Their port
+delays count from the clock pin of one register inside the block, the one
+nearest the mean clock arrival (``-reference_pin``), so they apply to the
+netlist with its SPEF and not to the timing models.
+
+The timing models are written by OpenSTA from the routed netlist and the
+corner's SPEF, with propagated clocks and no source latency. The input driving
+cells are left out while they are written, so every constraint is taken with
+an ideal edge at the pin. The models carry no OCV derate and no clock
+uncertainty. Setup and hold are single values, and each clock-to-output delay
+is a table over the load on the pin. The clock pins carry the tree's insertion
+delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+Outline and pins
+----------------
+
+The core is 1905.60 x 1190.70 um, fixed at the RTL freeze from a starting
+utilization of 53% and an aspect of 1.6:1. The die adds 4.80 um on the west
+and east and 7.56 um on the south and north for the pins.
+
+.. include:: integration_tables.rst
+   :start-after: .. part outline
+   :end-before: .. end outline
+
+Every figure and side in these notes is for the block placed in R0. Every
+signal pin is a Metal3 rectangle on the die edge. The table lists the pins
+along each edge in order, with positions measured from the south edge to the
+pin centre. The clock and the core reset sit near the southwest corner, and
+the samples and test inputs near the middle of the west edge, in line with the
+band of logic that takes them. On the east edge the ring, ``ring_clk`` and the
+scan outputs are south of the tail memory, and the reports north of it.
+
+.. include:: integration_tables.rst
+   :start-after: .. part pins
+   :end-before: .. end pins
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block uses Metal1 to Metal5 for its signals, and the abstract blocks these
+layers over the block, all but a narrow strip along the south and north edges.
+The chip must not route on them across the block. The signal pins lie inside
+the Metal3 obstruction, so the chip reaches each one on Metal3 from outside
+the outline. On TopMetal1 the abstract holds only the supply straps, and it
+has no shape on TopMetal2.
+
+.. include:: integration_tables.rst
+   :start-after: .. part obstructions
+   :end-before: .. end obstructions
+
+Supply straps
+~~~~~~~~~~~~~
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``. They run
+north to south across the block, alternating between the nets. Over the tail
+memory, which is turned, they are five times as dense, because there the
+memory's Metal4 supply pins lie across and only TopMetal1 runs upright above
+them. The SRAMs' own supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are
+joined to ``VDD`` and ``VSS`` inside the block, so each copy has one supply
+and one ground.
+
+.. include:: integration_tables.rst
+   :start-after: .. part supply
+   :end-before: .. end supply
+
+The chip grid must connect to every strap of both nets, along the length
+given in the table, for instance with TopMetal2 straps running east to west
+over the block and a via at each crossing with a strap of their own net. A
+strap that covers only part of the height needs its own connection. The
+block's static drop was computed with every strap held at the ideal supply
+(see `Power`_), so a strap that the chip leaves unfed, or feeds only at one
+end, makes that figure optimistic.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner, where the chip's clock spine ends.
+Inside the block the tree runs north in the west channel to the middle of the
+band and then east along it as a buffered trunk (*Saltpeter-MPS
+specification*, section Clock tree). ``ring_clk`` enters on the east edge next
+to the ring pins and clocks only the ring node and its side of the crossing.
+The two clocks are asynchronous to each other. Both must keep running while
+either reset is asserted, and in scan shift both run at 25 MHz.
+
+The insertion delay from each clock pin to the sinks of its tree, midway
+between the early and late arrival with 5% OCV, is at both corners:
+
+.. include:: integration_tables.rst
+   :start-after: .. part clock
+   :end-before: .. end clock
+
+The register mean leaves out the SRAM clock pins. It is the arrival from
+which every port budget is counted, so the chip balances the end of its spine
+against it. A register of the neighbouring finger processors and a register
+of this block see the same edge when the spine delivers ``clk`` to the block's
+pin earlier by the register mean. The table gives both corners, because the
+tree's delay differs between them and the chip's spine will not follow it
+exactly. A chip timing run with the models sees the tree through the clock
+tree path arcs, and the port limits below already count from the register
+mean at each corner.
+
+The seven SRAMs are tapped higher in the tree and clocked ahead of the
+registers, on purpose, because their read data needs the time (*Saltpeter-MPS
+specification*, section SRAM read). The lead shows at no port, but the SRAM
+clock pins count among the sinks of ``clk`` above, so they take part in its
+minimum and its skew.
+
+.. include:: integration_tables.rst
+   :start-after: .. part sram-clock
+   :end-before: .. end sram-clock
+
+All six copies need the same ``ring_clk``, and no phase relation to ``clk``.
+
+Port timing
+-----------
+
+Each port budget of *Saltpeter-MPS specification*, section Port budgets,
+counts from the register mean of its clock. The budgets assume inputs driven
+by ``sg13g2_buf_4``, clocks by ``sg13g2_buf_8`` and 20 fF on each output. The
+minimum input and output delays are 0. ``rpt_ready`` is the one input that is
+not registered at its pin, because it drives the report queue's pop directly,
+so its setup is longer than that of the samples. The resets, the test inputs
+and the scan ports have half the period of their clock.
+
+The table sets each budget beside the worst figure of the two timing models.
+A model counts from the clock pin and holds no uncertainty, so each limit
+moves the budget onto the pin and takes the uncertainty off (0.26 ns for
+setup, 0.05 ns for hold). With T the functional period of the clock (8.68 ns
+for ``clk``, 40 ns for ``ring_clk``) and M the register mean at that corner:
+
+* setup at an input is at most T - input delay - 0.26 - M,
+* hold at an input is at most M - 0.05,
+* the latest clock to output is at most M + T - output delay - 0.26,
+* the earliest clock to output is at least M + 0.05.
+
+For example, the samples at the slow corner must have their setup within
+8.68 - 3.9 - 0.26 ns less the register mean of ``clk``. Each figure is the
+worst entry over its whole table and over every bit of the ports in its row:
+the largest of the rise and fall constraints for setup and hold, and the
+largest or the smallest of the rise and fall delays for clock to output. The
+delay tables run to loads far above 20 fF, so the latest clock to output is
+pessimistic. A figure outside its limit is printed in bold with the number of
+its finding.
+
+.. include:: integration_tables.rst
+   :start-after: .. part port-timing
+   :end-before: .. end port-timing
+
+Findings
+~~~~~~~~
+
+The script also holds the views' SDC files to the specification's budgets,
+periods, uncertainties and test levels, the clock report to the insertion
+delay and skew limits (2.7 ns and 0.6 ns at the slow corner), and the scan
+chain listing to its nine chains.
+
+.. include:: integration_tables.rst
+   :start-after: .. part findings
+   :end-before: .. end findings
+
+Configuration ring
+------------------
+
+The six copies form one ring. The master drives ``ring_in_data`` and
+``ring_in_frame`` of the first copy, the ``ring_out_data`` and
+``ring_out_frame`` of each copy drive the inputs of the next, and the last
+copy returns to the master. A byte sampled at one ``ring_clk`` edge leaves at
+the next, so each copy adds one cycle (40 ns) to the ring, six cycles for the
+six copies on top of the chip's wiring and the master. Bytes outside a frame
+pass unchanged.
+
+The master addresses the copy at position n with a hop count of n, where
+position 0 is the copy that it drives. A copy serves a frame that reaches it
+with a count of 0 and sends 0xFF in its place, passes 0xFF on unchanged, and
+passes any other count on less one. A frame that comes back with a count other
+than 0xFF was served by no copy, and with six copies a count of n from 6 up
+comes back as n - 6. The request check (byte 8) covers bytes 1 to 7, and the
+response check (byte 24) covers bytes 1 to 23 as sent. Neither covers the hop
+count, because the copies change it on the way, so a corrupted hop count sends
+a frame to another copy without any check failing.
+
+Bytes 9 to 18 are a gap of ten bytes (400 ns) that the master fills with any
+value and that the copies pass on unchanged. The gap covers the serving copy's
+crossing into its core and back, so the status in byte 19 is the outcome of
+the access itself. A copy is ready for the next frame's request once the gap
+has passed, and frames may follow each other without idle bytes. The frame
+and the status codes are in *Saltpeter-MPS interface*, section Configuration
+ring. The master handles the answers as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Status
+     - Master
+   * - ``OK``
+     - Takes the read data after checking byte 24
+   * - ``BUSY``
+     - Retries the tail access once ``STATUS.SEARCHING`` has cleared
+   * - ``NOT_READY``
+     - Retries. The copy is in core reset or has not yet confirmed a reset
+       across its crossing.
+   * - ``CHECK_ERROR``
+     - Resends. The request was corrupted on its way to the copy.
+   * - ``BAD_REQUEST``
+     - Does not retry. The command or address is wrong, or the register is
+       read only.
+   * - ``DROPPED``
+     - Reloads the copy's registers, which a core reset has returned to
+       their reset values
+   * - byte 24 wrong
+     - Resends. The response was corrupted after the serving copy.
+
+From copy to copy the ring is timed by the two models, the sending copy's
+clock to output against the receiving copy's setup and hold on ``ring_clk``.
+For a connection without wire delay, the table gives how much later the
+receiving copy's ``ring_clk`` may arrive at its pin than the sending copy's
+(hold margin), and how much earlier (setup margin).
+
+.. include:: integration_tables.rst
+   :start-after: .. part ring-chain
+   :end-before: .. end ring-chain
+
+Setup has tens of nanoseconds to spare and hold less than a nanosecond at the
+fast corner. We therefore suggest distributing ``ring_clk`` against the
+direction of the ring data, so that each copy gets its clock no later than the
+copy that drives it.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring node
+and its side of the crossing (``ring_clk`` domain). Both are active low and
+may be asserted at any time, in any order and on one copy alone. Each
+asserts at once and is released inside the block at the second rising edge
+of its own clock after the pin rises. The other domain, and the other copies,
+carry on meanwhile. What is seen at the ports is given in *Saltpeter-MPS
+interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - Core reset (``rst_n``)
+     - Ring reset (``ring_rst_n``)
+   * - While low
+     - Core registers at their reset values, event and record queues empty,
+       ``rpt_valid`` low, chips ignored. The SRAMs keep their contents. The
+       copy keeps passing frames and answers its own with ``NOT_READY``, or
+       ``DROPPED`` if the request had already reached the core.
+     - ``ring_out_data`` and ``ring_out_frame`` are 0, so the copies after
+       it see idle bytes and a frame passing through is lost. The core
+       carries on, and a request already in it completes with its answer
+       dropped.
+   * - First cycles after
+     - A chip at the edge that ends the reset is ignored, and chips are taken
+       from the next edge. Capture starts at the first ``smp_sos``.
+     - The copy sends idle bytes until a frame bit arrives, and a frame bit
+       from the edge after the release starts a frame.
+   * - First access
+     - ``NOT_READY`` until the reset has been confirmed across the crossing,
+       then ``OK`` with the registers at their reset values
+     - ``NOT_READY`` until the core side has seen the reset and is idle,
+       then ``OK``
+
+At power-up we assert both resets with both clocks running, release them in
+any order, and then read ``ID`` from each copy until it answers ``OK``. The
+tail memory is not reset, so firmware loads ``TAIL`` after power-up, and it
+survives a later core reset. A ring reset of one copy cuts the ring for all
+the others while it lasts, so the master sends no frames while any
+``ring_rst_n`` is low and resends the frames that were in flight.
+``test_mode`` and ``scan_en`` are held at 0 in operation.
+
+Scan
+----
+
+The flow stitches nine chains by location, each within one clock domain. In
+scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
+``scan_en`` opens the clock gates, and ``test_mode`` takes ``rst_n`` and
+``ring_rst_n`` straight to the registers, so the tester holds both resets high
+while it shifts. The scan ports have half the shift period (20 ns) each way.
+
+.. include:: integration_tables.rst
+   :start-after: .. part modes
+   :end-before: .. end modes
+
+.. include:: integration_tables.rst
+   :start-after: .. part scan
+   :end-before: .. end scan
+
+The scan shift simulation (``tests/scan/run.sh``) on the netlist of run 06
+gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the nine
+chains. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
+SRAM arrays are tested only by functional access over the ring and the ports.
+
+Power
+-----
+
+In the testbench's sustained workload (four users, standard slots, full
+windows and ``rpt_ready`` high), run 06 gives 31.27 mW for one
+copy at the typical corner (1.20 V, 25 C), of which 15.65 mW
+is in the clock network. The six copies draw six times that.
+
+With an ideal supply at every TopMetal1 strap, the static drop in the same
+workload is 0.96 mV (0.080%) on ``VDD``
+and 0.875 mV (0.073%) on ``VSS``, against
+the block's limit of 3% per rail. The chip's own drop down to the straps adds
+to these figures, so the chip grid must hold its drop at every strap of every
+copy within what the chip's limit leaves after the block's share.
+
+Not checked, and estimates
+--------------------------
+
+These points were not checked, or rest on an estimate:
+
+* The static drop assumes an ideal supply at every TopMetal1 strap, and it
+  leaves out the SRAMs' internal grids, which the analysis sees only through
+  their abstracts. It is an estimate of the block's share.
+* The SRAMs' timing and power come from the kit's models, and the layout
+  stages see the SRAMs only through their LEF abstracts. The SRAMs' part of
+  the power is an estimate. The fast model of the SRAMs is at -55 C, against
+  -40 C for the cells.
+* The timing models hold no derate, no uncertainty and no input slew, and
+  they have not been compared with a timing run on the netlist and SPEF at
+  the chip's own conditions. No model is handed over at the typical corner.
+* The abstract has not been tried in a chip route. Its pins carry no antenna
+  figures, so the chip's antenna check cannot see the gates behind them.
+* Only shift is constrained in test mode. Capture (``test_mode`` 1,
+  ``scan_en`` 0) has no SDC and was not timed.
+* Six copies on one ring, and the reset sequence across them, were not
+  simulated together. The testbench drives one copy.
+* The kit's extra DRC rules |RUN06:drc_extra_rules| on run 06.

@@ -720,7 +720,75 @@ With the estimate, the core is (0.45 + 0.65) / 0.53 = 2.07 mm2, or about
 1,820 x 1,140 um. The first synthesis at L = 8 fixed the figure: 0.551 mm2 of
 cells counted with scan flops and clock gates, so the core is
 (0.551 + 0.647) / 0.53 = 2.27 mm2, 1,905.60 x 1,190.70 um (runs, runs 01 and
-02).
+02). With the pin margin of ten sites on the west and east and two rows on the
+south and north, the die is 1,915.20 x 1,205.82 um (2.309 mm2). From the RTL
+freeze on, the floorplan stage takes this core and die as fixed figures and
+only reports the utilization it gets, so a later netlist can't move the
+outline.
+
+Size
+~~~~
+
+The block was planned at about 31,000 placed cells. That figure is what
+synthesis gives at L = 8, the smallest lane count that the plan allows,
+before the layout stages add their cells. The layout adds about
+7,000 more, so the planned size at L = 8 is about 38,000 placed cells (37,816
+in run 06). The classes below are from the clean rebuild of run 06 (runs,
+run 06, with the table for every stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Class
+     - Cells
+     - Added by
+   * - Logic gates, inverters, flip-flops, clock gates
+     - 30,751
+     - Synthesis
+   * - Tie cells
+     - 905
+     - Floorplan, shared after slicing
+   * - Buffers for fanout, slew and long wires
+     - 3,899
+     - Placement (``repair_design``)
+   * - Clock tree buffers and loads
+     - 1,125
+     - Clock tree stage
+   * - Hold delay cells and buffers
+     - 850
+     - Hold repair after the tree and at global route
+   * - Port buffers
+     - 148
+     - Detailed placement
+   * - SRAM output buffers
+     - 54
+     - Global route
+   * - Setup repair buffers
+     - 40
+     - Detailed placement to global route
+   * - Antenna diodes
+     - 44
+     - Global and detailed route
+   * - Placed cells
+     - 37,816
+     -
+
+Synthesis itself leaves 9,243 buffers in the netlist, and the floorplan stage
+removes every one of them before any other cell is added. Most of the
+electrical repair buffers serve the Liberty limit of eight loads a net:
+``scan_en`` alone reaches all 4,396 flops and takes about 630 buffers. The
+code bits broadcast to the lanes (about 260 loads each), the reset trees and
+some 350 other nets of more than eight loads take the rest. Every flop of the kit has a reset pin, so a register
+without a reset gets its pin tied high. ``repair_tie_fanout`` first gives each
+such pin a tie cell of its own (4,827), and the slice stage then groups the
+loads in 40 um squares to share one tie cell for up to eight pins, which
+leaves 905.
+
+The area left to recover is in hold repair. It keeps 0.15 ns of margin at
+global route, because detailed routing takes about 0.1 ns off the fast
+corner, and its 850 delay cells and buffers take 13,880 um2. Some of them
+might go with a smaller margin, which was not tried.
 
 Data flows west to east along a middle band, and the macros line the south
 and north edges with their pins (all on one long edge) facing the band. On

@@ -318,6 +318,111 @@ A random pattern is shifted into every chain, and each ``scan_out`` must
 return it after as many cycles as its chain has flops. The build takes
 about a minute at this size and the shift itself well under a second.
 
+Mutants
+-------
+
+The sign-off draws mutants of the RTL (one bit of an operator, condition,
+constant or register, inverted or stuck, or a lost reset) and runs every
+testbench run against each. A mutant is caught when a run fails. In a
+sign-off run of bench, coverage and mutants (``--only``) after the unit proofs
+below were written, the testbench caught 29 of 30 mutants over all modules (96.7%, one more proven
+equivalent by the sign-off) and 17 of 20 in control logic (85%), against bars
+of 85% and 70%. The survivors are the four of the whole runs of runs 05 and 06, and none of
+them can be caught by a test written from the interface. Two change no output and are
+proven so on their own unit. The other two end a ``NOT_READY`` window one
+ring cycle early, which the interface leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 10
+     - ``mps_ring_node``: ``!core_reset_seen`` stuck at 1 in
+       ``crossing_ready``
+     - Listed weakness. After a core reset the node serves a request in the
+       ring cycle where it has seen the core's flag fall but still holds its
+       confirmation up. A frame whose check byte is compared in that cycle
+       gets ``OK`` and its write, where the design answers ``NOT_READY``.
+   * - 102
+     - ``mps_ring_node``: ``releasing && !acknowledge_sync`` stuck at 1 as
+       the condition that clears ``releasing``
+     - Listed weakness. ``releasing`` lasts one cycle, so a core reset that
+       meets the acknowledge phase of a request is confirmed one ring cycle
+       sooner, and the next frame can get ``OK`` one ring cycle sooner.
+   * - 90
+     - ``mps_cancel``: the condition that loads ``path_stop`` stuck at 1
+     - Proven, ``path_stop``.
+   * - 93
+     - ``mps_lane``: ``term_code.valid`` of lane 4 stuck at 1 for ``sum_q1``
+     - Proven, ``lane_sum``.
+
+Mutants 10 and 102 were reproduced on patched copies of the RTL in
+Verilator, which behaved as the sign-off's own mutated netlist does. A sweep
+of a one-cycle core reset against a write frame, and against a frame that
+cuts a pending request, found one ring cycle of each ``NOT_READY`` window in
+which the mutant answers ``OK`` and does the write. The interface asks for
+``NOT_READY`` until the core's reset flag has fallen, and does not fix the
+ring cycle in which the node stops, so both answers are correct and a test
+that told them apart would copy the RTL. Two survivors of an earlier draw
+fall in the same classes. ``!acknowledge_sync``
+stuck at 1 in the clear of ``releasing`` (``mps_ring_node``) behaves as
+mutant 102. A ``first_stage`` that is never reset in
+``u_crossing.u_sync_core_reset_seen`` clears the core's flag one ``clk``
+cycle early after a reset of more than about three ring cycles, and moves
+the end of ``NOT_READY`` the same way. The third, ``state == CORRELATE``
+stuck at 1 in ``correlation_end`` (``mps_seq``), is proven.
+
+The sign-off's own proof takes the whole design and stops undecided on
+these mutants, so it counts them as survivors. ``tests/formal/run.sh`` proves
+each on its unit alone with SymbiYosys. The RTL is read as the sign-off reads
+it (``read_slang``), the clock gate cell is the latch model of
+``tests/scan``, and every state starts from zeros, as in the sign-off's
+proofs. Inputs are free apart from the assumptions in the table, which
+state what the neighbouring units guarantee. Next to the design stands the
+mutated register or term, formed the mutant's way from the design's own
+signals, and the proof shows that it equals the design's wherever the design
+reads it. Since that is the only difference, the mutant then gives the same
+outputs in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 36 16
+
+   * - Proof
+     - Unit and assumptions
+     - Claim
+     - Engine, time
+   * - ``path_stop``
+     - ``mps_cancel``. The job inputs (user, copy, slots, dump, threshold)
+       are held from ``start`` until the unit is idle, as ``mps_seq`` holds
+       the window's settings for its search. ``scan_en`` is 0.
+     - The mutant's ``path_stop`` equals the design's in every ``DECIDE``
+       cycle, the only state that reads it.
+     - k-induction, 2 cycles, 1 s
+   * - ``lane_sum``
+     - ``mps_lane_array``. The code stream comes from the replay generator,
+       which shares the reset, and each run of valid chips starts with a chip
+       marked first. ``scan_en`` is 0.
+     - A second ``mps_lane`` on lane 4's inputs with its valid bit held high
+       has the same ``sum_q1`` as lane 4 in the cycle in which ``mps_power``
+       takes pair 2 (third cycle after ``code_end``), its only read. The extra
+       accumulation lands on the take edge.
+     - PDR, 13 to 18 s
+   * - ``correlation_end``
+     - ``mps_seq``, no assumption
+     - The last round of a user ends only in ``CORRELATE``, so the dropped
+       term changes nothing.
+     - k-induction, 2 cycles, 1 s
+
+``tests/formal/run.sh`` prints ``FORMAL PASS`` or ``FORMAL FAIL`` for each
+proof and takes about 20 s. With ``--fault`` it checks a change that does
+show instead (``path_stop`` compared in every cycle, lane 4 read one cycle
+after its take, the ``IDLE`` term of ``correlation_end`` with its state and
+queue tests held at 1), and each of the three fails with a counterexample.
+
 Runtimes
 --------
 

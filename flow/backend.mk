@@ -133,3 +133,10 @@ $(B)/6_final.png: $(SCRIPTS)/route_boxes.py $(SCRIPTS)/layout_picture.py $(B)/6_
 .PHONY: reports
 reports: $(B)/reports/cell_table.rst $(B)/reports/endpoints_func_slow_setup.txt $(B)/reports/endpoints_func_fast_hold.txt \
   $(B)/reports/congestion.txt $(B)/6_final.png
+
+# Integration tables
+# Written into doc/ from the views of a finished run; RUN names that run in the file's first line.
+.PHONY: integration-tables
+integration-tables: $(foreach f,mps.lef mps_slow.lib mps_fast.lib mps_func.sdc mps_shift.sdc,$(VIEWS)/$(f)) $(B)/reports/clock_report_final.txt
+	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run that built the views"; exit 1; }
+	$(PYTHON) flow/integration_tables.py $(B) doc/integration_tables.rst --run "$(RUN)"

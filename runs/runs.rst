@@ -65,3 +65,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 648,044 cells
+   * - 06 clean rebuild from one commit, shared tie cells, whole sign-off
+     - GDS, views, SIGNOFF PASS
+     - +0.253 (extracted, propagated clocks)
+     - 0.00
+     - +0.083 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 620,490 cells
