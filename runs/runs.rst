@@ -73,3 +73,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 620,490 cells
+   * - 07 release run on run 06's database
+     - SIGNOFF PASS (release)
+     - +0.253 (extracted, propagated clocks)
+     - 0.00
+     - +0.083 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 620,490 cells

@@ -78,6 +78,8 @@ Open and weak points:
 - The kit's extra DRC rules are left out of the whole run, as at a release
   above 10,000 cells. `make drc-extra` runs them alone; on run 06's GDS the
   run had not finished when this was written.
+- The release run (runs/07) gave `SIGNOFF PASS mps: 30 passed` with
+  `--release` on run 06's database, at commit `c9201ac`.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top.
 - The views have not been tried in a chip-level route or timing run, and
