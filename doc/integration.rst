@@ -378,4 +378,6 @@ These points were not checked, or rest on an estimate:
   ``scan_en`` 0) has no SDC and was not timed.
 * Six copies on one ring, and the reset sequence across them, were not
   simulated together. The testbench drives one copy.
-* The kit's extra DRC rules |RUN06:drc_extra_rules| on run 06.
+* The kit's extra DRC rules are left out of the sign-off, as at every release
+  above 10,000 cells. ``make drc-extra`` runs them alone, and the README gives
+  their result on run 06's GDS.
