@@ -81,3 +81,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 620,490 cells
+   * - 08 release commit rebuilt from a clean clone
+     - GDS, views, SIGNOFF PASS
+     - +0.253 (extracted, propagated clocks)
+     - 0.00
+     - +0.083 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 620,490 cells

@@ -33,7 +33,7 @@ if {$view in {slow fast}} {
   if {[regsub -all -line {^set_driving_cell .*$} $text "" text] == 0} {
     error "$sdc_file sets no driving cell, so the copy for the views would be the same"
   }
-  set views_sdc $views_dir/mps_views.sdc
+  set views_sdc $build_dir/views_$view.sdc
   set channel [open $views_sdc w]
   puts $channel "# Written by flow/scripts/views.tcl from [file tail $sdc_file], without input drivers"
   puts -nonewline $channel $text

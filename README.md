@@ -79,12 +79,35 @@ Open and weak points:
   above 10,000 cells. `make drc-extra` runs them alone; on run 06's GDS the
   run had not finished when this was written.
 - The release run (runs/07) gave `SIGNOFF PASS mps: 30 passed` with
-  `--release` on run 06's database, at commit `c9201ac`.
+  `--release` on run 06's database, at commit `c9201ac`, and release 1.0 is
+  tagged (see below).
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top.
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
+
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0` on commit `e5eeb73`. It hands over the
+block of run 06, built in one `make signoff` from a clean clone of `3f048d6`;
+the release run (runs/07, `signoff run signoff/mps.toml --release` on that
+database at `c9201ac`) gave `SIGNOFF PASS mps: 30 passed`. The commits after
+`3f048d6` up to the tag change documents, records, the integration table
+generator, the unit proofs and CI only. Run 08 (runs/08) cloned that commit into an empty folder and followed this
+README: `make ci` passed, and `make signoff` gave SIGNOFF PASS with the
+routed layout and the views byte for byte the same as run 06's.
+
+The views are the set listed under Hand-off views. To rebuild them, clone the
+tag into an empty folder and run `make signoff THREADS=8` (or `make views` for
+the views alone); they appear in `build/flow/views`, and
+`make integration-tables RUN=...` writes the tables of `doc/integration.rst`
+from them.
+
+What stays open at 1.0: the placed cells above the first plan (specification,
+section Size), mutants 10 and 102 (allowed by the interface), the kit's extra
+DRC rules (`make drc-extra`), the ideal supply behind the IR figure, and the
+points of `doc/integration.rst`, section Not checked, and estimates.
 
 ## Building and testing
 
@@ -131,7 +154,10 @@ inputs changes. `build/` holds every result and is never committed.
 | `mps_func.sdc`, `mps_shift.sdc` | constraints by mode, with resolved figures and no sourced file |
 
 How to place, connect, time and test the six copies is in
-`doc/integration.rst`.
+`doc/integration.rst`. At `v1.0`, `make views` also leaves `mps_views.sdc` in
+that folder, the flow's copy of the constraints without input drivers from
+which the timing models are written. It is no view, and later commits write
+it outside the folder.
 
 ## Layout
 
