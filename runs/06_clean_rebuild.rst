@@ -198,6 +198,22 @@ Own checks
      - PASS after detailed placement and after routing, 1,048 registers,
        largest displacement 0.00 um
 
-Not run in this run: the kit's extra DRC rules, which ``make drc-extra``
-runs apart (see the README), and the four mutant survivors' directed tests,
-which came later.
+Not run in this run: the four mutant survivors' unit proofs, which came
+later, and the kit's extra DRC rules.
+
+Extra DRC rules
+---------------
+
+The whole run leaves the kit's extra rules out. We ran them apart on this
+run's GDS while the sign-off went on, on one core, with
+``signoff run signoff/mps_drc_extra.toml --only drc -j 1`` (the command that
+``make drc-extra`` gives). The deck for the extra rules ran flat on one
+thread from 07:13 and was stopped at its time-out, and the other two items
+passed::
+
+   ERROR drc          2 of 3 items passed, 13103 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+   SIGNOFF FAIL mps-drc-extra (not signed off): 0 passed; failed: drc
+
+So the extra rules have no result on run 06. The configuration now doubles
+the time-out (``patience = 6``), which has not been tried.

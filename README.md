@@ -75,9 +75,13 @@ Open and weak points:
   `NOT_READY` window one ring cycle earlier or later than the design, which
   the interface allows, so no test at the ports may tell them apart. They are
   listed in `doc/test_plan.rst`, section Mutants.
-- The kit's extra DRC rules are left out of the whole run, as at a release
-  above 10,000 cells. `make drc-extra` runs them alone; on run 06's GDS the
-  run had not finished when this was written.
+- The kit's extra DRC rules have no result. The whole run leaves them out,
+  as at a release above 10,000 cells, and `make drc-extra` runs them alone.
+  On run 06's GDS, on one core, the two other items of that run passed, but
+  the extra rules' deck (run flat on one thread) had not finished after
+  180 minutes, and the command stopped it: `SIGNOFF FAIL mps-drc-extra`,
+  `klayout had not finished after 180 minutes`. Its configuration now allows
+  twice that (`patience = 6`), which has not been tried.
 - The release run (runs/07) gave `SIGNOFF PASS mps: 30 passed` with
   `--release` on run 06's database, at commit `c9201ac`, and release 1.0 is
   tagged (see below).
@@ -106,7 +110,7 @@ from them.
 
 What stays open at 1.0: the placed cells above the first plan (specification,
 section Size), mutants 10 and 102 (allowed by the interface), the kit's extra
-DRC rules (`make drc-extra`), the ideal supply behind the IR figure, and the
+DRC rules (no result, see above), the ideal supply behind the IR figure, and the
 points of `doc/integration.rst`, section Not checked, and estimates.
 
 ## Building and testing
