@@ -165,6 +165,7 @@ ci-flow: place
 signoff: gds views reports
 	status=0; \
 	$(SIGNOFF) run signoff/mps.toml --record --out $(CI_OUT)/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

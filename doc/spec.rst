@@ -93,10 +93,89 @@ node and its side of the crossing. In scan shift mode (``shift``) both clocks
 run at 25 MHz.
 
 Clock gates are instantiated in the RTL through ``mps_clock_gate``, with
-``scan_en`` on the gate's test enable. There is one gate per group of lanes
-and one each for the power unit, the cancel pipeline, the replay generator
-and the register file. The capture unit and the code generators work at chip
-rate on an enable from ``smp_valid`` instead of a gate.
+``scan_en`` on the gate's test enable, so scan shift opens every gate. A
+register group gets a gate when it loads in few cycles of the sustained
+workload and has about 16 flops or more. The table gives each gate's enable
+and the fraction of ``clk`` cycles in which it passes an edge in the
+workload run (``make activity``, RTL simulation). About 370 flops stay on
+the free-running clock: counters, flags and strobes that change in most
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 12 18
+
+   * - Registers
+     - Enable
+     - Flops
+     - Edges passed
+   * - Lane array, one gate per group of four lanes
+     - the valid bits of the code chips on the group's taps
+     - 2 x about 500
+     - 31.3%
+   * - Replay generator
+     - ``start``, a running replay or a valid code chip
+     - 113
+     - 31.1%
+   * - Power unit
+     - ``busy``
+     - 420
+     - 1.6%
+   * - Cancel pipeline
+     - ``busy`` or ``start``
+     - 247
+     - 1.1%
+   * - Register file
+     - a write, or reset
+     - 208
+     - 0.07%
+   * - Code generator state and capture sets, one gate per user
+     - ``chip_valid``
+     - 4 x 249
+     - 3.0%
+   * - Sample port register
+     - ``smp_valid``
+     - 64
+     - 3.0%
+   * - Sample buffer write data, one gate per buffer
+     - the buffer's write strobe
+     - 2 x 64
+     - 0.45% and 0%
+   * - Event queue entries
+     - a push
+     - 132
+     - below 0.01%
+   * - Window dump setting and threshold
+     - ``window_start``
+     - 25
+     - below 0.01%
+   * - Record queue
+     - a push
+     - 192
+     - 0.01%
+   * - Report port data
+     - a pop, or reset
+     - 48
+     - 0.01%
+   * - SRAM read registers, one gate per macro
+     - a read in the previous cycle
+     - 64, 64, 4 x 24, 16
+     - 31.4% (``u_sb0``), 0.6% or less for the rest
+   * - Ring crossing request fields and answer
+     - ``take`` and ``answered``
+     - 49 and 40
+     - 0.06%
+
+A gated register has no load condition of its own where the enable already
+is that condition, so no hold multiplexer is built for it. A group with a
+synchronous reset keeps its gate open in reset (the register file and the
+report port data). The gate's latch closes at the rising edge of the gate's
+own clock, which runs one leaf tree ahead of the registers, so an enable
+has that much less of the cycle than a register's data. Every enable comes
+from a register or shallow logic, apart from ``smp_valid``, which arrives at
+the port 3.9 ns into the cycle. An SRAM's read register is enabled by the
+read strobe of the previous cycle, registered in the wrapper, because the
+macro's output changes only on a read.
 
 Each reset input goes through ``mps_reset_sync``, which asserts at once and
 releases at the second rising edge of its clock after the pin rises. In

@@ -9,7 +9,7 @@ VIEWS := $(B)/views
 .PHONY: cts global_route detail_route route gds views clock-report slice-check
 
 # Clock tree
-$(B)/cts.stamp: $(SCRIPTS)/cts.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/3_4_place_detail.odb FORCE
+$(B)/cts.stamp: $(SCRIPTS)/cts.tcl $(SCRIPTS)/tree_levels.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/3_4_place_detail.odb FORCE
 	$(stamp)
 
 $(B)/4_1_cts.odb: $(B)/cts.stamp
@@ -55,11 +55,11 @@ gds: $(B)/6_final.gds
 
 # Layout checks
 # Each writes its report only when it passes, so make runs it again until it does.
-$(B)/reports/clock_report_cts.txt: $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/4_1_cts.odb
+$(B)/reports/clock_report_cts.txt: $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/tree_levels.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/4_1_cts.odb
 	CLOCK_INPUT=$(B)/4_1_cts.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $@.log
 	mv $@.log $@
 
-$(B)/reports/clock_report_final.txt: $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/6_final.odb
+$(B)/reports/clock_report_final.txt: $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/tree_levels.tcl $(SCRIPTS)/post_place.tcl $(COMMON) $(B)/6_final.odb
 	CLOCK_INPUT=$(B)/6_final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $< 2>&1 | tee $@.log
 	mv $@.log $@
 
@@ -140,3 +140,49 @@ reports: $(B)/reports/cell_table.rst $(B)/reports/endpoints_func_slow_setup.txt 
 integration-tables: $(foreach f,mps.lef mps_slow.lib mps_fast.lib mps_func.sdc mps_shift.sdc,$(VIEWS)/$(f)) $(B)/reports/clock_report_final.txt
 	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run that built the views"; exit 1; }
 	$(PYTHON) flow/integration_tables.py $(B) doc/integration_tables.rst --run "$(RUN)"
+
+# Register activity in the sustained workload
+# The RTL's registers come from Yosys, their value changes from the bench's workload run in
+# Verilator with a VCD of the whole design; flow/activity/activity.py counts, for each register
+# group, the clk cycles in which it takes a new value.
+ACTIVITY := $(B)/activity
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS := $(foreach m,512x64 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_LIBS := $(foreach m,512x64 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_typ_1p20V_25C.lib)
+
+$(B)/reports/activity.rst: flow/activity/activity.py flow/activity/activity_top.sv tests/scan/clock_gate_cells.v tb/mps_tb.sv $(RTL)
+	@mkdir -p $(ACTIVITY) $(B)/reports
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -lib $(SRAM_LIBS); read_slang $(DESIGN_FILES) --top mps; hierarchy -top mps; proc; opt_clean; \
+	  memory -nomap; write_json $(ACTIVITY)/rtl.json" > $(ACTIVITY)/yosys.log 2>&1
+	verilator --binary --timing --timescale 1ns/1ps --trace -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module activity_top \
+	  -Mdir $(ACTIVITY)/obj -j $(THREADS) tests/scan/clock_gate_cells.v $(SRAM_MODELS) $(DESIGN_FILES) \
+	  tb/mps_tb.sv flow/activity/activity_top.sv > $(ACTIVITY)/verilator.log 2>&1
+	$(ACTIVITY)/obj/Vactivity_top +verilator+seed+1 +test=workload +vcd=$(ACTIVITY)/workload.vcd \
+	  +period_ns=8.68 > $(ACTIVITY)/workload.log 2>&1
+	grep -q "^BENCH PASS" $(ACTIVITY)/workload.log
+	$(PYTHON) flow/activity/activity.py $(ACTIVITY)/rtl.json $(ACTIVITY)/workload.vcd $@.new \
+	  --run "the workload run at $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')"
+	rm -f $(ACTIVITY)/workload.vcd
+	mv $@.new $@
+
+.PHONY: activity
+activity: $(B)/reports/activity.rst
+
+# Power breakdown
+# The sign-off's power report of the whole run, summed by register group and by the tree's
+# levels and cells
+POWER_REPORT ?= $(CI_OUT)/full/power/instances.tsv
+
+$(B)/reports/tree_levels.tsv: $(SCRIPTS)/write_tree_levels.tcl $(SCRIPTS)/tree_levels.tcl $(B)/6_final.odb
+	@mkdir -p $(B)/reports
+	TREE_INPUT=$(B)/6_final.odb TREE_OUTPUT=$@.new $(OPENROAD) -exit -no_init $< > $(B)/logs/tree_levels.log 2>&1
+	mv $@.new $@
+
+.PHONY: power-table
+power-table: $(B)/reports/tree_levels.tsv
+	@test -f $(POWER_REPORT) || { echo "power-table: $(POWER_REPORT) does not exist"; exit 1; }
+	$(PYTHON) flow/power_table.py $(POWER_REPORT) $< $(B)/reports/power_table.rst \
+	  --run "$(POWER_REPORT) at $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')"

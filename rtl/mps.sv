@@ -162,6 +162,7 @@ module mps
     .ring_out_frame (ring_out_frame),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .host_valid     (host_valid),
     .host_write     (host_write),
     .host_addr      (host_addr),
@@ -203,6 +204,7 @@ module mps
   mps_capture u_capture (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .smp_data         (smp_data),
     .smp_valid        (smp_valid),
     .smp_sos          (smp_sos),
@@ -235,6 +237,7 @@ module mps
     mps_codegen u_codegen (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .chip_valid     (chip_valid),
       .chip_sof       (chip_sof),
       .frame_next     (frame_next),
@@ -251,6 +254,7 @@ module mps
   mps_seq u_seq (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .user_enable      (user_enable),
     .aligned          (aligned),
     .user_write       (user_write),
@@ -389,6 +393,7 @@ module mps
   mps_report u_report (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .correlation_push   (correlation_push),
     .correlation_record (correlation_record),
     .search_push        (search_push),
@@ -403,75 +408,82 @@ module mps
 
   // sample buffers
   mps_sram_512x64 u_sb0 (
-    .clk  (clk),
-    .men  (sb_men[0]),
-    .wen  (sb_wen[0]),
-    .ren  (sb_ren[0]),
-    .addr (sb_addr[0]),
-    .din  (sb_din[0]),
-    .dout (sb_dout[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (sb_men[0]),
+    .wen     (sb_wen[0]),
+    .ren     (sb_ren[0]),
+    .addr    (sb_addr[0]),
+    .din     (sb_din[0]),
+    .dout    (sb_dout[0])
   );
 
   mps_sram_512x64 u_sb1 (
-    .clk  (clk),
-    .men  (sb_men[1]),
-    .wen  (sb_wen[1]),
-    .ren  (sb_ren[1]),
-    .addr (sb_addr[1]),
-    .din  (sb_din[1]),
-    .dout (sb_dout[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (sb_men[1]),
+    .wen     (sb_wen[1]),
+    .ren     (sb_ren[1]),
+    .addr    (sb_addr[1]),
+    .din     (sb_din[1]),
+    .dout    (sb_dout[1])
   );
 
   // profiles: u_prof0 and u_prof1 hold copies A and B of users 0 and 1,
   // u_prof2 and u_prof3 those of users 2 and 3
   mps_sram_512x32 u_prof0 (
-    .clk  (clk),
-    .men  (prof_men[0]),
-    .wen  (prof_wen[0]),
-    .ren  (prof_ren[0]),
-    .addr (prof_addr[0]),
-    .din  (prof_din[0]),
-    .dout (prof_dout[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (prof_men[0]),
+    .wen     (prof_wen[0]),
+    .ren     (prof_ren[0]),
+    .addr    (prof_addr[0]),
+    .din     (prof_din[0]),
+    .dout    (prof_dout[0])
   );
 
   mps_sram_512x32 u_prof1 (
-    .clk  (clk),
-    .men  (prof_men[1]),
-    .wen  (prof_wen[1]),
-    .ren  (prof_ren[1]),
-    .addr (prof_addr[1]),
-    .din  (prof_din[1]),
-    .dout (prof_dout[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (prof_men[1]),
+    .wen     (prof_wen[1]),
+    .ren     (prof_ren[1]),
+    .addr    (prof_addr[1]),
+    .din     (prof_din[1]),
+    .dout    (prof_dout[1])
   );
 
   mps_sram_512x32 u_prof2 (
-    .clk  (clk),
-    .men  (prof_men[2]),
-    .wen  (prof_wen[2]),
-    .ren  (prof_ren[2]),
-    .addr (prof_addr[2]),
-    .din  (prof_din[2]),
-    .dout (prof_dout[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (prof_men[2]),
+    .wen     (prof_wen[2]),
+    .ren     (prof_ren[2]),
+    .addr    (prof_addr[2]),
+    .din     (prof_din[2]),
+    .dout    (prof_dout[2])
   );
 
   mps_sram_512x32 u_prof3 (
-    .clk  (clk),
-    .men  (prof_men[3]),
-    .wen  (prof_wen[3]),
-    .ren  (prof_ren[3]),
-    .addr (prof_addr[3]),
-    .din  (prof_din[3]),
-    .dout (prof_dout[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (prof_men[3]),
+    .wen     (prof_wen[3]),
+    .ren     (prof_ren[3]),
+    .addr    (prof_addr[3]),
+    .din     (prof_din[3]),
+    .dout    (prof_dout[3])
   );
 
   mps_sram_256x16 u_tail (
-    .clk  (clk),
-    .men  (tail_men),
-    .wen  (tail_wen),
-    .ren  (tail_ren),
-    .addr (tail_addr),
-    .din  (tail_din),
-    .dout (tail_dout)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (tail_men),
+    .wen     (tail_wen),
+    .ren     (tail_ren),
+    .addr    (tail_addr),
+    .din     (tail_din),
+    .dout    (tail_dout)
   );
 
 endmodule

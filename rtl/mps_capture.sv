@@ -8,6 +8,7 @@ module mps_capture
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // sample port
   input  logic [63:0]      smp_data,
@@ -99,7 +100,18 @@ module mps_capture
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sample is read only in a chip cycle, so its register loads only with
+  // smp_valid (one cycle in 30 in the sustained workload).
+  logic port_clock;
+
+  mps_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (scan_en),
+    .gclk        (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
     port_data <= smp_data;
   end
 
@@ -211,9 +223,20 @@ module mps_capture
 
     always_ff @(posedge clk) begin
       sb_addr[b] <= write_hit[b] ? write_address_now : read_address;
-      if (write_hit[b]) begin
-        sb_din[b] <= clamped;
-      end
+    end
+
+    // Write data loads only in the buffer's write cycles
+    logic din_clock;
+
+    mps_clock_gate u_din_gate (
+      .clk         (clk),
+      .enable      (write_hit[b]),
+      .test_enable (scan_en),
+      .gclk        (din_clock)
+    );
+
+    always_ff @(posedge din_clock) begin
+      sb_din[b] <= clamped;
     end
   end
 

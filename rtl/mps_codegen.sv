@@ -4,6 +4,7 @@ module mps_codegen
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                chip_valid,
   input  logic                chip_sof,
@@ -48,14 +49,32 @@ module mps_codegen
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The generator state and the capture sets change only with a chip, and a
+  // capture comes only with a chip, so their clock runs only in chip cycles
+  // (one in 30 in the sustained workload).
+  logic gclk;
+
+  mps_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     if (restart) begin
       state <= code_step(code_restart(code_number), code_number);
-    end else if (chip_valid) begin
+    end else begin
       state <= code_step(state, code_number);
     end
     if (capture_valid) begin
       captures[capture_buffer] <= {current, code_number};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!capture_valid || chip_valid);
     end
   end
 

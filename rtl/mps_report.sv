@@ -4,6 +4,7 @@ module mps_report
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        correlation_push,
   input  record_t     correlation_record,
@@ -59,10 +60,27 @@ module mps_report
   assign load = ~rpt_valid | rpt_ready;
   assign pop = load & (record_count != 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write] <= pushed;
-    end
+  // The queue loads only with a push, and the port's data only with a pop or
+  // in reset (one cycle in 10,000 or fewer in the sustained workload)
+  logic queue_clock;
+  logic data_clock;
+
+  mps_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gclk        (queue_clock)
+  );
+
+  mps_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (pop | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    queue[queue_write] <= pushed;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,14 +102,16 @@ module mps_report
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
+    end else if (load) begin
+      rpt_valid <= (record_count != 3'd0);
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    if (!rst_n) begin
       rpt_data <= '0;
     end else begin
-      if (load) begin
-        rpt_valid <= (record_count != 3'd0);
-      end
-      if (pop) begin
-        rpt_data <= queue[queue_read];
-      end
+      rpt_data <= queue[queue_read];
     end
   end
 

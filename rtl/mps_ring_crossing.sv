@@ -9,6 +9,7 @@
 module mps_ring_crossing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic        request_write,
@@ -145,23 +146,38 @@ module mps_ring_crossing (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      host_write <= request_write;
-      host_addr <= request_address;
-      host_wdata <= request_wdata;
-    end
+  // The request fields load only when a request is taken, and the answer only
+  // when it is given, so each has its own clock gate.
+  logic take_clock;
+  logic answer_clock;
+
+  mps_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (take_clock)
+  );
+
+  mps_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answered),
+    .test_enable (scan_en),
+    .gclk        (answer_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    host_write <= request_write;
+    host_addr <= request_address;
+    host_wdata <= request_wdata;
   end
 
   // Answer, held for the ring side
-  always_ff @(posedge clk) begin
-    if (answered) begin
-      answer_status <= host_status;
-      if (host_status == STATUS_OK && !host_write) begin
-        answer_data <= host_rdata;
-      end else begin
-        answer_data <= '0;
-      end
+  always_ff @(posedge answer_clock) begin
+    answer_status <= host_status;
+    if (host_status == STATUS_OK && !host_write) begin
+      answer_data <= host_rdata;
+    end else begin
+      answer_data <= '0;
     end
   end
 

@@ -17,6 +17,7 @@ module mps_ring_node (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        host_valid,
   output logic        host_write,
   output logic [15:0] host_addr,
@@ -301,6 +302,7 @@ module mps_ring_node (
   mps_ring_crossing u_crossing (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

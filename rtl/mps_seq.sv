@@ -9,6 +9,7 @@ module mps_seq
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // settings
   input  logic [USERS-1:0]      user_enable,
@@ -144,14 +145,30 @@ module mps_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_users <= '0;
-      window_dump <= 1'b0;
-      window_threshold <= '0;
       window_has_entry <= 1'b0;
     end else begin
       window_users <= users_now;
+      window_has_entry <= has_entry_now | segment_accept;
+    end
+  end
+
+  // The window's dump setting and threshold change only at a window start
+  logic window_clock;
+
+  mps_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_start),
+    .test_enable (scan_en),
+    .gclk        (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_dump <= 1'b0;
+      window_threshold <= '0;
+    end else begin
       window_dump <= dump_now;
       window_threshold <= threshold_now;
-      window_has_entry <= has_entry_now | segment_accept;
     end
   end
 
@@ -171,11 +188,24 @@ module mps_seq
   assign pushed.dump = dump_now;
   assign pushed.threshold = threshold_now;
 
+  // The entries' fixed fields load only with a push
+  logic event_clock;
+
+  mps_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (segment_accept | push_marker),
+    .test_enable (scan_en),
+    .gclk        (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    events[event_tail] <= pushed;
+  end
+
   // a write while the newest segment is still captured takes the user out of
   // its correlation too, since the segment counts from its last chip
   always_ff @(posedge clk) begin
     if (segment_accept || push_marker) begin
-      events[event_tail] <= pushed;
       event_users[event_tail] <= users_now;
       event_search_users[event_tail] <= users_now;
       event_last[event_tail] <= segment_last;

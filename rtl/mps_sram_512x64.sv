@@ -2,6 +2,7 @@
 
 module mps_sram_512x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -32,8 +33,25 @@ module mps_sram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // Read data settles about 6.5 ns after the edge at the slow corner, so no logic comes before this flop
+  // The macro's output changes only after a read, so the register loads only
+  // in the cycle after one; the read strobe is registered, which gives the
+  // gate's enable a whole cycle. Read data settles about 6.5 ns after the
+  // edge at the slow corner, so no logic comes before the data register.
+  logic read_done;
+  logic dout_clock;
+
   always_ff @(posedge clk) begin
+    read_done <= men & ren;
+  end
+
+  mps_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gclk        (dout_clock)
+  );
+
+  always_ff @(posedge dout_clock) begin
     dout <= macro_dout;
   end
 

@@ -6,3 +6,12 @@ include = "signoff/mps.common.toml"
 # runs them alone through mps_drc_extra.toml.
 [decks]
 extra_rules = false
+
+# Power in the sustained workload at the typical corner
+[[goal]]
+figure = "clock_power_mw"
+max = 6.0
+
+[[goal]]
+figure = "power_mw"
+max = 20.0

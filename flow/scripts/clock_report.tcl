@@ -12,6 +12,7 @@ if {![file exists $input]} {
 read_db $input
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/post_place.tcl
+source [file dirname [info script]]/tree_levels.tcl
 set block [ord::get_db_block]
 
 # Parasitics from the wires where they exist, else from the placement
@@ -98,6 +99,8 @@ dict for {corner table} $tables {
   }
   puts ""
 }
+
+report_tree_levels
 
 # The core clock at the slow corner against the specification's limits
 set table [dict get $tables slow]

@@ -3,6 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $build_dir/3_4_place_detail.odb
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/post_place.tcl
+source [file dirname [info script]]/tree_levels.tcl
 
 set report $build_dir/reports/4_1_cts.rpt
 set start_time [clock seconds]
@@ -78,16 +79,35 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 note [format "west channel at x %.1f um, band from y %.1f to %.1f um" $channel_x $band_y0 $band_y1]
 
+# Buffers by level
+# Every clock buffer toggles in every cycle that its branch runs. The trunk and the spine drive
+# up to 600 um of wire and several branches, and keep the kit's strongest buffer. A chain
+# towards a gate or an SRAM drives one buffer at the end of up to 600 um, and a pad only the
+# first buffer of its branch. The leaf trees are built with strong buffers and then sized to
+# their loads, each to the smallest buffer from the leaf size up that holds the slew target.
+# The ring clock runs at a fifth of the rate.
+set level_cell [dict create \
+  trunk     sg13g2_buf_16 \
+  branch    sg13g2_buf_8 \
+  pad       sg13g2_buf_2 \
+  leaf      sg13g2_buf_2 \
+  ring_root sg13g2_buf_8 \
+  ring      sg13g2_buf_4]
+dict for {level cell} $level_cell {
+  if {[[ord::get_db] findMaster $cell] eq "NULL"} {
+    error "the $level level's buffer $cell is not in the library"
+  }
+}
+
 # Buffer chains
 # A chain runs from one point to another, first along y and then along x, with a buffer at least
 # every step um and the last one at the far end. It returns the net that the last buffer drives.
 # At the slow corner a stage costs about 0.12 ns in the buffer itself and less than that in 600 um
 # of wire, so the stages are long.
-set clock_cell sg13g2_buf_16
 set step 600.0
 set buffer_count 0
-proc add_buffer {input x y {prefix clk_trunk}} {
-  set master $::clock_cell
+proc add_buffer {input x y {prefix clk_trunk} {level trunk}} {
+  set master [dict get $::level_cell $level]
   set block [ord::get_db_block]
   set name ${prefix}_[incr ::buffer_count]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -99,7 +119,7 @@ proc add_buffer {input x y {prefix clk_trunk}} {
   [$inst findITerm X] connect $output
   return $output
 }
-proc chain {input from to} {
+proc chain {input from to {level trunk}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set vertical [expr {abs($y1 - $y0)}]
@@ -115,7 +135,7 @@ proc chain {input from to} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical)}]
       set y $y1
     }
-    set net [add_buffer $net $x $y]
+    set net [add_buffer $net $x $y clk_trunk $level]
   }
   return $net
 }
@@ -135,16 +155,32 @@ proc spine {input x half_width level} {
     spine $net $child_x [expr {$half_width / 2}] [expr {$level + 1}]
   }
 }
-proc nearest_node {level x} {
-  set best {}
-  foreach node $::spine_nodes {
-    lassign $node node_level node_x net
-    if {$node_level != $level} continue
-    if {$best eq {} || abs($node_x - $x) < abs([lindex $best 0] - $x)} {
-      set best [list $node_x $net]
+# The nearest spine node of the first of the levels that has a load to spare under the fanout
+# limit of 8
+proc node_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
     }
   }
-  return $best
+  return $loads
+}
+proc nearest_node {levels x} {
+  foreach level $levels {
+    set best {}
+    foreach node $::spine_nodes {
+      lassign $node node_level node_x net
+      if {$node_level != $level || [node_loads $net] >= 8} continue
+      if {$best eq {} || abs($node_x - $x) < abs([lindex $best 0] - $x)} {
+        set best [list $node_x $net]
+      }
+    }
+    if {$best ne {}} {
+      return $best
+    }
+  }
+  error "no spine node of the levels $levels has a load to spare for a branch at x $x um"
 }
 
 set sink_x0 $core_x1
@@ -154,7 +190,7 @@ foreach iterm [concat $flops $gates $macros] {
   set sink_x0 [expr {min($sink_x0, $x)}]
   set sink_x1 [expr {max($sink_x1, $x)}]
 }
-set levels 3
+set levels 2
 set hub_x [expr {($sink_x0 + $sink_x1) / 2}]
 
 # Trunk from the pin, north in the west channel, then east along the band to the hub
@@ -176,19 +212,20 @@ proc stripe_of {x} {
 }
 
 # Branches
-# Every tap drives one buffer for the free-running registers of its stripe. The clock gates are
-# fed from the first level of the spine, because their registers sit one gate and one leaf tree
-# deeper, and the SRAMs from the second, so that they can be brought ahead of the registers.
-# The rest of the balance is trimmed once the leaf trees exist.
-set gate_level 1
-set macro_level 2
+# Every tap drives one buffer for the free-running registers of its stripe. The SRAMs are fed
+# from the second level of the spine, so that they can be brought ahead of the registers. The
+# clock gates are fed from the hub through feeder buffers, eight gates to a feeder, because their
+# registers sit one gate and one leaf tree deeper than a stripe's. Each SRAM and each gate gets
+# its own chain of branch buffers, and a gate moves to the middle of its registers. The rest of
+# the balance is trimmed once the leaf trees exist.
+set macro_levels {2 3}
 set branches {}
 set tree_nets {}
 set stripe_nets {}
 set stripe_roots {}
 foreach tap $taps {
   lassign $tap x net
-  lappend stripe_nets [add_buffer $net $x $band_y]
+  lappend stripe_nets [add_buffer $net $x $band_y clk_trunk branch]
   lappend stripe_roots clk_trunk_$buffer_count
 }
 set stripe_sinks [lrepeat [llength $taps] {}]
@@ -204,12 +241,23 @@ foreach net $stripe_nets root $stripe_roots sinks $stripe_sinks {
   dict set branches $root [dict create kind registers sinks $sinks]
 }
 set halo 15.0
-foreach iterm [concat $gates $macros] {
+set gate_loads {}
+foreach iterm $gates {
+  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  lappend gate_loads [list [llength [$gated getITerms]] $iterm]
+}
+set gates [lmap entry [lsort -integer -decreasing -index 0 $gate_loads] {lindex $entry 1}]
+set feeders {}
+for {set index 0} {$index < ceil([llength $gates] / 8.0)} {incr index} {
+  lappend feeders [add_buffer $hub $hub_x $band_y clk_trunk branch]
+}
+set gate_index 0
+foreach iterm [concat $macros $gates] {
   lassign [pin_xy $iterm] x y
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     # End the chain in front of the SRAM's pin row, clear of its keep-out
-    lassign [nearest_node $macro_level $x] start_x start_net
+    lassign [nearest_node $macro_levels $x] start_x start_net
     set end_y [expr {$y < $band_y ? $y + $halo : $y - $halo}]
     set end_x [expr {$x > $core_x1 - $halo ? $x - $halo : ($x < $core_x0 + $halo ? $x + $halo : $x)}]
     set kind macro
@@ -228,11 +276,12 @@ foreach iterm [concat $gates $macros] {
     set end_x [expr {$sum_x / $loads}]
     set end_y [expr {$sum_y / $loads}]
     $inst setLocation [expr {round($end_x * $dbu)}] [expr {round($end_y * $dbu)}]
-    lassign [nearest_node $gate_level $end_x] start_x start_net
+    set start_x $hub_x
+    set start_net [lindex $feeders [expr {[incr gate_index] % [llength $feeders]}]]
     set kind gate
   }
   set first clk_trunk_[expr {$buffer_count + 1}]
-  set net [chain $start_net [list $start_x $band_y] [list $end_x $end_y]]
+  set net [chain $start_net [list $start_x $band_y] [list $end_x $end_y] branch]
   $iterm disconnect
   $iterm connect $net
   if {$kind eq "gate"} {
@@ -251,7 +300,7 @@ foreach iterm [concat $gates $macros] {
 }
 foreach node $spine_nodes {
   lassign $node level x net
-  set fanout [llength [$net getITerms]]
+  set fanout [node_loads $net]
   if {$fanout > 8} {
     error [format "the spine node at x %.1f um drives %d branches, more than the fanout limit of 8" $x $fanout]
   }
@@ -273,8 +322,9 @@ foreach iterm [$ring_net getITerms] {
 }
 set ring_sinks [lsort -real -index 0 $ring_sinks]
 set ring_pin [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
-set ring_root [add_buffer $ring_net [expr {min($core_x1, [um [$ring_pin xMin]])}] [um [expr {([$ring_pin yMin] + [$ring_pin yMax]) / 2}]] ring_clk_trunk]
+set ring_root [add_buffer $ring_net [expr {min($core_x1, [um [$ring_pin xMin]])}] [um [expr {([$ring_pin yMin] + [$ring_pin yMax]) / 2}]] ring_clk_trunk ring_root]
 set group_size 40
+set ring_groups {}
 set group_count [expr {int(ceil([llength $ring_sinks] / double($group_size)))}]
 for {set group 0} {$group < $group_count} {incr group} {
   set members [lrange $ring_sinks [expr {$group * [llength $ring_sinks] / $group_count}] [expr {($group + 1) * [llength $ring_sinks] / $group_count - 1}]]
@@ -285,13 +335,14 @@ for {set group 0} {$group < $group_count} {incr group} {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set group_net [add_buffer $ring_root [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] ring_clk_trunk]
+  set group_net [add_buffer $ring_root [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] ring_clk_trunk ring]
   foreach member $members {
     set iterm [lindex $member 2]
     $iterm disconnect
     $iterm connect $group_net
   }
   lappend tree_nets [$group_net getName]
+  lappend ring_groups $group_net
 }
 note [format "ring_clk: %d registers in %d groups" [llength $ring_sinks] $group_count]
 
@@ -302,6 +353,56 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -repair_clock_nets
 global_connect
+
+# Wide leaf nets
+# The tree builder leaves a few nets with more than eight sinks. Their sinks are cut into
+# columns by x and groups of eight by y, and each group gets a leaf buffer at its middle.
+set leaf_count 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set wide 0
+  foreach stage [tree_stages] {
+    lassign $stage name port level master inst
+    set output [expr {[string match *lgcp* $master] ? "GCLK" : "X"}]
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [concat [pin_xy $iterm] [list $iterm]]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    incr wide
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {8 * int(ceil($groups / double($columns)))}]
+    set loads [lsort -real -index 0 $loads]
+    for {set start 0} {$start < [llength $loads]} {incr start $per_column} {
+      set column [lsort -real -index 1 [lrange $loads $start [expr {$start + $per_column - 1}]]]
+      for {set first 0} {$first < [llength $column]} {incr first 8} {
+        set members [lrange $column $first [expr {$first + 7}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+          set sum_x [expr {$sum_x + [lindex $member 0]}]
+          set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        set leaf_net [add_buffer $net [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] clk_leaf leaf]
+        incr leaf_count
+        foreach member $members {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+      }
+    }
+  }
+  if {$wide == 0} break
+}
+if {$wide > 0} {
+  error "$wide clock nets still drive more than eight sinks after [expr {$pass}] passes of leaf buffers"
+}
+note "wide leaf nets: $leaf_count leaf buffers added"
 
 # Legal places for the new buffers
 # The sliced registers stay in their slots. The clocks are propagated before the estimate,
@@ -315,16 +416,76 @@ proc legalize {} {
 set_propagated_clock [all_clocks]
 legalize
 
+# Leaf sizes
+# A leaf buffer drives at most eight registers within about 60 um, which the tree builder's
+# strong buffers overdrive. Each leaf, each buffer added for a wide net, and every buffer of the
+# stripe and ring trees takes the smallest of the kit's buffers, from the leaf size up, whose
+# output slew at the slow corner is within the target. The stripe and ring trees run in every
+# cycle and are early enough to absorb slower levels. The gated trees keep the tree builder's
+# sizes above their leaves, because they are the latest branches.
+set slew_target 0.12
+set sizes {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^sg13g2_buf_(\d+)$} [$master getName] -> drive]} {
+      lappend sizes [list $drive [$master getName]]
+    }
+  }
+}
+set leaf_drive [lindex [split [dict get $level_cell leaf] _] end]
+set sizes [lmap size [lsort -integer -index 0 $sizes] {
+  if {[lindex $size 0] < $leaf_drive} continue
+  lindex $size 1
+}]
+set free_roots [lmap net [concat $stripe_nets $ring_groups] {$net getName}]
+set leaf_stages {}
+foreach stage [tree_stages] {
+  lassign $stage name port level master inst
+  if {![string match sg13g2_buf_* $master] || ![regexp {^(clkbuf_|clk_leaf_)} $name]} continue
+  set free 0
+  foreach root $free_roots {
+    if {[string match "*_$root" $name]} {
+      set free 1
+    }
+  }
+  set leaf 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$load getName]] || [string match sg13g2_*lgcp* [$load getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf || $free || [string match clk_leaf_* $name]} {
+    lappend leaf_stages $stage
+  }
+}
+set resized [dict create]
+foreach stage [lsort -integer -decreasing -index 2 $leaf_stages] {
+  lassign $stage name port level master inst
+  set output [sta::find_pin "$name/X"]
+  foreach size $sizes {
+    if {$size ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    if {[get_property $output slew_max] <= $slew_target} break
+  }
+  dict incr resized [[$inst getMaster] getName]
+}
+note "leaf sizes: [llength $leaf_stages] leaf buffers, [join [lmap {cell count} $resized {string cat $cell " " $count}] {, }]"
+legalize
+
 # Balance
 # Pads ahead of a branch's first buffer bring every branch of registers to the one that was
 # latest before any pad, measured midway between its earliest and latest sink, and every SRAM to
 # a fixed lead on the registers' mean. The SRAMs lead because their read data is the tightest
 # setup path and their input hold times are the tightest hold paths.
-# The pads are the trunk's own cell, so that a branch loads the spine as before. The first pad
-# of a branch adds little, because it sharpens the slow edge at the branch's first buffer, so
-# each round adds at most three pads and measures every branch again.
+# A pad is the pad level's buffer and drives only the first buffer of its branch. The first
+# pad of a branch adds less than the later ones, because it sharpens the edge at the branch's
+# first buffer, so each round adds at most three pads and measures every branch again.
 set macro_lead 0.25
-set pad_cell $clock_cell
+set pad_cell [dict get $level_cell pad]
 set pad_count 0
 proc measure_branches {} {
   update_arrivals
@@ -375,6 +536,12 @@ for {set round 0} {$round < 10} {incr round} {
   set register_mean [expr {$total / $count}]
   if {$round == 0} {
     set register_target $latest
+    set order [lsort -real -decreasing -stride 2 -index 1 $middles]
+    note "latest branches before the pads (ns at the slow corner, midway):"
+    foreach {name middle} [lrange $order 0 11] {
+      note [format "  %-14s %-9s %5d sinks  %.3f" $name [dict get $branches $name kind] \
+        [lindex [dict get $measured $name] 3] $middle]
+    }
   }
 
   set before $middles
@@ -428,6 +595,7 @@ note "repair done after [elapsed] s"
 note "after repair: setup [corner_slack max slow] ns slow, [corner_slack max fast] ns fast; hold [corner_slack min slow] ns slow, [corner_slack min fast] ns fast"
 
 report_cts -out_file $build_dir/reports/4_1_cts_tree.rpt
+tee -file $report -append [list report_tree_levels]
 tee -file $report -append [list report_clock_latency -scenes slow]
 tee -file $report -append [list report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end]
 tee -file $report -append [list report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end]

@@ -29,6 +29,7 @@ module correlation_end_proof (
   mps_seq design (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .user_enable(user_enable),
     .aligned(aligned),
     .user_write(user_write),
