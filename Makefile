@@ -143,8 +143,11 @@ ci-model:
 	python3 -m model.selftest
 	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
-	diff -r -q tests/cases $(B)/cases --exclude=floorplan
+	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power
 	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
+	python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels.tsv $(B)/power_table_case.rst
+	! python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels_unknown_stage.tsv \
+	  $(B)/power_table_wrong.rst > $(B)/power_table_wrong.log 2>&1 || { echo "power table passed a missing stage"; exit 1; }
 
 ci-function:
 	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
@@ -176,10 +179,10 @@ OWN_CHECKS := "tests/scan/run.sh $(B)/6_final.odb" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory slice-check"
 
-# The kit's extra DRC rules, which the whole run leaves out, on one core
+# The kit's extra DRC rules, which the whole run leaves out, on their own cores
 .PHONY: drc-extra
 drc-extra: gds
-	$(SIGNOFF) run signoff/mps_drc_extra.toml --only drc --out $(CI_OUT)/drc_extra -j 1
+	$(SIGNOFF) run signoff/mps_drc_extra.toml --only drc --out $(CI_OUT)/drc_extra -j $(THREADS)
 
 own-checks: $(B)/6_final.odb
 	failed=0; \

@@ -174,3 +174,114 @@ R14 and R17 the test plan argues why the run would fail, without such a copy.
        fails at every node after the first.
      - Both checks start at the command byte and leave out the hop count.
      - bench run +test=ring
+
+Clock gating review
+-------------------
+
+The clock gates added for power were reviewed against the requirements, the
+specification and the change itself by a reviewer who had not written them.
+The reviewer worked each case below through the RTL and ran the testbench,
+the four-state simulation, the unit proofs and an RTL shift simulation. An
+own co-simulation ran each changed module beside its previous version for
+200,000 random cycles with 125 core resets at random times and found no
+difference at any output, and it did find the two broken versions that were
+tried on it. That co-simulation was not kept, because it needs the previous
+RTL beside the current. Rows G1 to G13 list the findings. The last column
+names the check that shows the behaviour in the signed-off design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - ID
+     - Severity
+     - Case and finding
+     - Fix or reason
+     - Covered by
+   * - G1
+     - none
+     - Each gated group must load in every cycle in which it loaded a new
+       value before. For the SRAM read registers, the macro's output changes
+       only on a read, so the registered read strobe covers every change.
+     - No fault found.
+     - all bench runs on the RTL and both netlists (bench, gatesim),
+       ``equiv``
+   * - G2
+     - none
+     - The capture sets of a code generator sit behind the gate opened by
+       ``chip_valid``, which holds only because a capture comes only with a
+       chip.
+     - True by construction in ``mps_capture``. An assertion in
+       ``mps_codegen`` now states it.
+     - all bench runs (the assertion fails a run)
+   * - G3
+     - none
+     - Scan shift must open every gate.
+     - Every gate has ``scan_en`` on its test enable.
+     - ``tests/scan/run.sh`` on the routed netlist
+   * - G4
+     - minor
+     - Resets: the report port data has a synchronous reset behind a gate,
+       and the window settings an asynchronous one. A simulation that starts
+       with the reset already low applies an asynchronous reset only at a
+       clock edge, which a closed gate never gives.
+     - The port data's gate is open in reset. The window settings' gate is
+       now open in reset too, as the register file's is.
+     - bench run +test=resets, ``tests/fourstate/run.sh``
+   * - G5
+     - none
+     - The ring crossing's request fields and held answer move behind gates
+       opened by ``take`` and ``answered``, their load conditions.
+     - The ring side sees the same values in the same cycles.
+     - bench runs +test=ring and +test=resets, ``crossings``
+   * - G6
+     - risk
+     - A gate's latch closes at the rising edge of its own clock, which runs
+       a leaf tree ahead of its registers. The thinnest enable is the report
+       port data's, whose reset term comes through the core reset's tree.
+     - Timed by the flow and sign-off like any setup path.
+     - ``slack`` in both modes at every corner
+   * - G7
+     - risk
+     - The sample and report port registers now sit behind gates, and must
+       stay within 0.3 ns of the registers' mean clock arrival.
+     - The tree balances every gated branch to the stripes.
+     - ``clocks``
+   * - G8
+     - risk
+     - Scan paths into newly gated registers had the least hold margin in
+       release 1.0.
+     - Hold is repaired in both modes by the flow.
+     - ``slack`` (hold, both modes), ``tests/scan/run.sh``
+   * - G9
+     - minor
+     - Load conditions equal to the gate's enable stayed inside the gated
+       blocks, so synthesis built a hold multiplexer for every bit.
+     - Dropped where the condition equals the enable. The capture sets'
+       condition and the queues' address decode stay.
+     - all bench runs, ``equiv``
+   * - G10
+     - minor
+     - The specification still listed six gates.
+     - The specification's sections Clocks and resets and Clock tree give
+       every gate and the tree's levels.
+     - this document set
+   * - G11
+     - risk
+     - The RTL changes after the outline was frozen for release 1.0.
+     - The change is a new release, 1.1, built and signed off from a clean
+       checkout at one commit, with the outline unchanged.
+     - ``make signoff``, run 09
+   * - G12
+     - none
+     - Gated registers and moved gates must not disturb the sliced lane and
+       cancel registers.
+     - No sliced register is gated, and the sliced flops are locked while
+       the gates move.
+     - slice check after placement and after routing
+   * - G13
+     - minor
+     - A comment in ``mps_seq`` stayed above the new gate instead of the
+       block it describes.
+     - Moved.
+     - none needed

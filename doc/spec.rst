@@ -908,20 +908,58 @@ Clock tree
 
 The clock enters at the southwest corner, runs north in the west channel to
 the middle of the band (about 570 um), and then east along the band as a
-buffered trunk (about 1,800 um). Branches leave the trunk for the lanes, the
-other logic and the macros' clock pins. The trunk is placed by hand before the
-tree is built below it.
+buffered trunk to the hub in the middle of the sinks (about 900 um). From the
+hub a spine splits in two and then in two again, with equal lengths on both
+sides, and each of its four taps drives one stripe of the free-running
+registers. The trunk, the spine and the stripe buffers are placed by the
+flow before the tree below them is built.
 
-All sinks must see the clock within 2.7 ns, the far lanes and the northeast
-macros included, with at most 0.6 ns of skew. With the platform's clock wire
-(about 2.5 ohm and 0.145 fF per um), a 300 um segment is about 0.75 kohm and
-45 fF, and a buffer (``sg13g2_buf_8``) driving it and the next one takes about
-0.15 to 0.2 ns at the slow corner. Eight such segments bring the clock to the
-east end in about 1.5 ns. A branch buffer, a clock gate and one leaf level add
-about 0.6 ns, so the farthest register is at about 2.1 ns, with 0.6 ns left.
-The tree builder balances the branches near the corner to the same delay
-within the skew limit. The macros are tapped higher in the tree so that they
-are clocked up to about 0.3 ns early (see `SRAM read`_).
+Each clock gate moves to the middle of its registers and is fed from the
+hub through a feeder buffer (eight gates to a feeder) and a chain of buffers
+every 600 um at most. Each SRAM's clock pin gets a chain from the spine's
+second level. Below every stripe buffer, gate and ring group the tree
+builder makes the leaf tree, at most eight sinks to a leaf. Pads (small
+buffers in front of a branch) then bring every branch of registers to the
+latest one, and every SRAM to 0.25 ns ahead of the registers' mean (see
+`SRAM read`_).
+
+Every buffer toggles in every cycle that its branch runs, so each level
+takes the smallest buffer that serves its load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Cell
+     - Load
+   * - Trunk and spine
+     - ``sg13g2_buf_16``
+     - up to 600 um and several branches
+   * - Hub feeders, chains to gates and SRAMs, stripe buffers
+     - ``sg13g2_buf_8``
+     - up to eight chains, up to 600 um and one buffer, or one stripe's tree
+   * - Pads
+     - ``sg13g2_buf_2``
+     - the first buffer of a branch
+   * - Leaf trees of the gates, above the leaves
+     - the tree builder's, ``sg13g2_buf_8`` or ``sg13g2_buf_16``
+     - long wires across the gate's registers
+   * - Leaves, and every level of the stripe and ring trees
+     - smallest buffer with an output slew within 0.12 ns at the slow
+       corner (``sg13g2_buf_2`` to ``sg13g2_buf_8``)
+     - at most eight sinks within about 60 um
+   * - Ring clock root and groups
+     - ``sg13g2_buf_8`` and ``sg13g2_buf_4``
+     - 156 registers in four groups, at 25 MHz
+
+All sinks must see the clock within 2.7 ns at the slow corner, with at most
+0.6 ns of skew, the SRAMs included. The trunk reaches the hub in about
+0.85 ns. A feeder, a chain, a gate and a leaf tree bring the latest gated
+registers to about 2.4 ns in the flow's estimate at the tree stage, which
+reads about 0.3 ns high against the extracted routed design. The clock
+report (``make clock-report``) lists the latency and skew of each clock at
+both corners, the SRAMs' lead, and the tree's stages by level and cell.
 
 Power grid
 ----------

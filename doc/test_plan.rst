@@ -318,6 +318,25 @@ A random pattern is shifted into every chain, and each ``scan_out`` must
 return it after as many cycles as its chain has flops. The build takes
 about a minute at this size and the shift itself well under a second.
 
+Clock gating
+------------
+
+The clock gates change no value that a port can see, so the testbench and
+its cases stand as they were released and must pass unchanged on the RTL and
+on both netlists. What the gates do change is checked in other ways.
+``make activity`` runs the workload in Verilator with a VCD of the whole
+design. ``flow/activity/activity.py`` counts, for each register and register
+group, the ``clk`` cycles in which it takes a new value, and for each gate
+the cycles in which it passes an edge. The scan shift simulation above
+clocks every gated register through its gate's test enable. The proof
+``correlation_end`` below reads the gated event queue of ``mps_seq`` through
+the latch model of the gate. The design review of the change (rows G1 to
+G13 of the design review) names the run that covers each of its cases.
+``flow/power_table.py`` sums the sign-off's power report by register group
+and by the tree's levels and cells. ``make ci`` runs it on two short inputs
+in ``tests/cases/power``, and it must refuse the one that names a tree stage
+which the power report lacks.
+
 Mutants
 -------
 
@@ -401,7 +420,8 @@ outputs in every cycle.
        the window's settings for its search. ``scan_en`` is 0.
      - The mutant's ``path_stop`` equals the design's in every ``DECIDE``
        cycle, the only state that reads it.
-     - k-induction, 2 cycles, 1 s
+     - k-induction, 4 steps with the clock as an input (``multiclock on``),
+       because the event queue sits behind a clock gate, 1 s
    * - ``lane_sum``
      - ``mps_lane_array``. The code stream comes from the replay generator,
        which shares the reset, and each run of valid chips starts with a chip
@@ -415,7 +435,8 @@ outputs in every cycle.
      - ``mps_seq``, no assumption
      - The last round of a user ends only in ``CORRELATE``, so the dropped
        term changes nothing.
-     - k-induction, 2 cycles, 1 s
+     - k-induction, 4 steps with the clock as an input (``multiclock on``),
+       because the event queue sits behind a clock gate, 1 s
 
 ``tests/formal/run.sh`` prints ``FORMAL PASS`` or ``FORMAL FAIL`` for each
 proof and takes about 20 s. With ``--fault`` it checks a change that does

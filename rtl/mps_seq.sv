@@ -152,12 +152,14 @@ module mps_seq
     end
   end
 
-  // The window's dump setting and threshold change only at a window start
+  // The window's dump setting and threshold change only at a window start. The
+  // gate is also open in reset, because a simulator that starts with the reset
+  // already low applies it only at a clock edge.
   logic window_clock;
 
   mps_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_start),
+    .enable      (window_start | ~rst_n),
     .test_enable (scan_en),
     .gclk        (window_clock)
   );

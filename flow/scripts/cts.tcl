@@ -362,6 +362,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set wide 0
   foreach stage [tree_stages] {
     lassign $stage name port level master inst
+    if {[string match sg13g2_inv_* $master]} continue
     set output [expr {[string match *lgcp* $master] ? "GCLK" : "X"}]
     set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL"} continue
