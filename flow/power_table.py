@@ -77,7 +77,7 @@ def main():
                     entry = levels.setdefault((clock, level, cell), [0, 0.0])
                     entry[0] += 1
                     entry[1] += power
-            elif re.match(r"sg13g2_s?d[fl]", cell):
+            elif re.match(r"sg13g2_(s?df|dl[hl])", cell):
                 key = "other flip-flops and latches"
                 for group, pattern in REGISTER_GROUPS:
                     if re.match(pattern, name):

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Buffers and inverters by the name that the inserting step gives them
 set origins {
-  {clkbuf* clkload* clk_trunk_* ring_clk_trunk_* clk_pad_*} "clock tree"
+  {clkbuf* clkload* clk_trunk_* ring_clk_trunk_* clk_pad_* clk_leaf_*} "clock tree"
   {hold*} "hold repair"
   {input* output*} "port buffers"
   {sram_out_*} "SRAM output buffers"
