@@ -513,16 +513,17 @@ which the engine sends nothing. The record types, fields and their order are
 in the interface document, section Report records.
 
 A registered ready would offer a taken record again in the next cycle. We
-therefore let ``rpt_ready`` drive the queue's pop and the load enable of the
-``rpt_valid`` and ``rpt_data`` registers directly. It is the one input that is
+therefore let ``rpt_ready`` drive the queue's pop, the load enable of
+``rpt_valid`` and the clock gate of ``rpt_data`` directly. It is the one input that is
 not registered at its pin. Its budget is
 
    8.68 - 3.9 (input delay) - 0.26 (uncertainty) = 4.52 ns,
 
 and the output register's setup and the 5% derate take about 0.3 ns of that,
 which leaves about 4.2 ns. The logic is an AND with ``rpt_valid``, a
-two-level buffer tree to keep each net within eight loads, and the enable
-select of 49 registers and the queue pointer, about 1.1 ns at the slow corner.
+two-level buffer tree to keep each net within eight loads, and the gate of
+the 48 data registers, the load enable of ``rpt_valid`` and the queue
+pointer, about 1.1 ns at the slow corner.
 The
 rest covers the wire from the east pin, which is placed next to the queue.
 
@@ -740,7 +741,10 @@ Port budgets
 ~~~~~~~~~~~~
 
 Budgets are counted from the mean clock arrival at the registers. All ports
-but ``rpt_ready`` are registered at their pins.
+but ``rpt_ready`` are registered at their pins. ``smp_valid`` also opens the
+clock gate of the sample port register, whose latch closes at the gate's own
+clock, one leaf tree ahead of the registers' mean, so that path has about
+0.5 ns less than the pin registers' 4.78 ns.
 
 .. list-table::
    :header-rows: 1

@@ -420,6 +420,10 @@ def read_clock_report(path):
     corner = None
     part = None
     for line in read_text(path).split("\n"):
+        if line.startswith("Clock tree stages"):
+            # The tree's stages by level follow the latency tables and are not read here
+            corner = None
+            continue
         heading = re.match(r"Clock latency at the (\w+) corner", line)
         if heading:
             corner = corners.setdefault(heading.group(1), {"clocks": {}, "srams": []})
