@@ -182,3 +182,233 @@ on it (without ``--record``) passed every check but ``record``, which compared
 the new power with 1.0's recorded 31.27 mW: power 11.58 mW, setup +0.276 ns,
 hold +0.055 ns, insertion 2.341 ns and skew 0.414 ns, DRC and LVS clean. Run 09
 then rebuilt that commit from a clean clone.
+
+Run 09
+------
+
+We cloned commit ``472397d`` into an empty folder and ran one
+``make signoff THREADS=8`` in it with an empty ``HOME``. It ran synthesis,
+every layout stage to GDS, the hand-off views, the reports, the whole
+sign-off run with ``--record``, the power table and the project's own
+checks, with no step by hand. The command took 4,154 s (69.2 minutes) and
+peaked at 5.3 GB. An earlier clean run of ``1fcf673`` stopped at the cell
+table, whose classifier did not know the tree stage's ``clk_leaf_*`` buffers,
+and ``472397d`` adds them. The verdict::
+
+   SIGNOFF PASS mps: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   own checks: 0 failed
+
+``lock`` is not applicable in the clone, which has no locked copy beside it;
+in the working tree ``signoff lock`` passes. ``record`` wrote run 09's figures
+to ``runs/signoff.csv``, which is committed, in place of run 06's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (MB)
+   * - Synthesis
+     - 50
+     - 368
+   * - Floorplan, scan flops, power grid
+     - 14
+     - 229
+   * - Global placement
+     - 56
+     - 611
+   * - Slices and shared tie cells
+     - 59
+     - 640
+   * - Scan stitching
+     - 16
+     - 352
+   * - Detailed placement
+     - 57
+     - 597
+   * - Clock tree
+     - 127
+     - 548
+   * - Global route and repair
+     - 426
+     - 1,134
+   * - Detailed route, antenna repair and reroute
+     - 1,387
+     - 3,060
+   * - GDS
+     - 14
+     - 695
+   * - Views (LEF, two SPEF and Liberty, two SDC)
+     - 160
+     - 768
+   * - Sign-off run
+     - about 1,500
+     -
+
+Figures beside run 06
+~~~~~~~~~~~~~~~~~~~~~
+
+Slack is from ``report.json``. Insertion delay, skew and the SRAMs' lead are
+from the project's clock report, over every sink of ``clk``. TNS is 0.00 ns
+in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 06 (1.0)
+     - Run 09 (1.1)
+   * - Setup, func, slow / typical / fast (ns)
+     - +0.253 / +2.432 / +3.220
+     - +0.276 / +2.784 / +3.403
+   * - Setup, shift, slow / typical / fast (ns)
+     - +13.412 / +16.056 / +17.540
+     - +14.158 / +16.558 / +17.885
+   * - Hold, func, slow / typical / fast (ns)
+     - +0.207 / +0.128 / +0.083
+     - +0.252 / +0.151 / +0.055
+   * - Hold, shift, slow / typical / fast (ns)
+     - +0.207 / +0.128 / +0.083
+     - +0.252 / +0.151 / +0.055
+   * - Global route overflow
+     - 0
+     - 0
+   * - DRC markers (kit deck, main rules), router violations
+     - 0, 0
+     - 0, 0
+   * - LVS, antenna nets
+     - 12 of 12, 0
+     - 12 of 12, 0
+   * - Insertion delay, skew of ``clk`` (ns, slow)
+     - 2.032, 0.419
+     - 2.341, 0.414
+   * - SRAM clock lead (ns, slow)
+     - 0.217 to 0.327
+     - 0.127 to 0.286
+   * - Static IR drop, VDD / VSS
+     - 0.080% / 0.073%
+     - 0.098% / 0.087%
+   * - Power in the workload, typical corner
+     - 31.27 mW
+     - 11.58 mW
+   * - Clock / sequential / combinational / macro power (mW)
+     - 15.65 / 13.28 / 1.51 / 0.83
+     - 4.31 / 4.97 / 1.46 / 0.83
+   * - Placed cells (clock tree, hold repair)
+     - 37,816 (1,125, 850)
+     - 38,283 (1,609, 1,439)
+   * - Utilization (cells and macros in the core)
+     - 55.9%
+     - 55.4%
+   * - Die area, goal at most 2,310,000 um2
+     - 2,309,386 um2
+     - 2,309,386 um2
+   * - Mutants, all / control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - Cycle figures (user, window, pass)
+     - 8,320, 33,284, 263
+     - 8,320, 33,284, 263
+
+The worst setup path is again in the lane array
+(``u_lane_array.g_lane[2].u_lane.sum_i0[16]``, +0.276 ns), and the worst
+hold is the tail memory's data input ``u_tail.u_macro/A_DIN[12]`` at the
+fast corner (+0.055 ns), against 1.0's +0.083 ns at ``u_sb1``. The
+insertion delay rises by 0.31 ns, because the gated registers sit one gate
+and one leaf tree below the hub feeders, and every branch is padded to the
+latest. With the whole tree later, hold repair added 589 more delay cells.
+The SRAMs are still balanced to 0.25 ns ahead of the registers' mean at the
+tree stage, but after routing their lead spreads from 0.127 to 0.286 ns. The
+read paths keep their margin (section SRAM read of the specification), but a
+smaller lead helps the macros' input hold less, and the worst hold is at the
+tail memory, whose lead is the smallest. The worst static drop on
+``VDD`` sits at the tree's hub buffer (``clk_trunk_4``, 1.18 mV), which now
+drives the two spine branches and four feeders. We did not look further into
+why the drop rose by 0.2 mV at lower power.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``runs/09/power_release_1_0.rst`` and ``runs/09/power_release_1_1.rst``,
+both written by ``flow/power_table.py`` from the sign-off's power report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 (mW)
+     - 1.1 (mW)
+   * - Flip-flops of the code generators
+     - 4.49
+     - 0.22
+   * - Flip-flops of the lane array
+     - 2.49
+     - 2.47
+   * - Flip-flops of ``u_report``, ``u_capture``, ``u_seq``
+     - 3.67
+     - 0.96
+   * - Flip-flops of the SRAM read registers (with 1.1's read strobes)
+     - 1.18
+     - 0.20
+   * - Flip-flops of ``u_ring``
+     - 0.56
+     - 0.23
+   * - Flip-flops of ``u_power``, ``u_cancel``, ``u_regs``, ``u_replay``
+     - 0.89
+     - 0.87
+   * - Clock tree, ``clk`` (buffers and dummy loads)
+     - 15.42 (1,080 cells)
+     - 4.20 (1,564 cells)
+   * - Clock tree, ``ring_clk``
+     - 0.21
+     - 0.06
+   * - Clock gates
+     - 0.02 (6)
+     - 0.05 (26)
+   * - SRAM macros
+     - 0.83
+     - 0.83
+   * - All other logic and buffers
+     - 1.51
+     - 1.46
+   * - Total
+     - 31.27
+     - 11.58
+
+The tree has more cells than before (1,564 against 1,080 on ``clk``) but
+smaller ones: 362 ``sg13g2_buf_16``, 106 ``sg13g2_buf_8``, 404
+``sg13g2_buf_4`` and 462 ``sg13g2_buf_2``, with 230 of the tree builder's
+dummy-load inverters, against 940 ``sg13g2_buf_16`` before. Most of its
+buffers sit behind a gate that is open in 3% of the cycles or less. The
+levels and cells of both trees, with their power, are the second tables of
+the two files. The gated lane array, replay generator and ``u_sb0`` read
+register are unchanged at about a third of the cycles, and with the stripes'
+370 free-running registers they now carry most of what is left.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift simulation (``tests/scan/run.sh``)
+     - SCAN PASS, 8 chains of 530 or 531 flops on ``clk`` and 1 of 156 on
+       ``ring_clk``, every gated register shifted through its gate's test
+       enable
+   * - Four-state simulation (``tests/fourstate/run.sh``)
+     - FOURSTATE PASS
+   * - Floorplan and scan targets (``check_floorplan.tcl``)
+     - passed on ``6_final.odb``
+   * - Insertion delay and skew (``clock_report.tcl``)
+     - PASS after the tree and after routing (2.341 ns, skew 0.414 ns)
+   * - Bit slices (``slice_check.tcl``)
+     - PASS after detailed placement and after routing, 1,048 registers,
+       largest displacement 0.00 um
+
+The reports of ``make reports`` from this run are in ``runs/09``: the cell
+table by class and stage, the ten worst func endpoints of each path group
+(setup at the slow corner, hold at the fast one) and the global-route
+congestion summary (Metal2 48.95%, Metal3 47.86%, no overflow). The layout
+picture is ``doc/images/layout.png``.

@@ -89,3 +89,27 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 620,490 cells
+   * - 09 scratch build of the gated RTL and sized tree, whole sign-off
+     - GDS, sign-off (FAIL on ``record`` only, against 1.0's figures)
+     - +0.276 (extracted, propagated clocks)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 609,870 cells
+   * - 09 release 1.1 from a clean clone of one commit, whole sign-off
+     - GDS, views, SIGNOFF PASS
+     - +0.276 (extracted, propagated clocks)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 609,874 cells
+   * - 10 release run on run 09's database
+     - SIGNOFF PASS (release)
+     - +0.276 (extracted, propagated clocks)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 609,874 cells

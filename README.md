@@ -12,7 +12,7 @@ lanes, and the receiver ASIC carries six copies.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of run 06 (`make reports`): sample buffers and profile
+The routed block of run 09 (`make reports`): sample buffers and profile
 memories in grey along the south and north edges, the tail memory at the east
 end, the TopMetal1 supply straps in yellow, the hand-placed clock trunks in
 green, the lane slices in orange on the west of the band and the cancel
@@ -20,98 +20,121 @@ pipeline's slices near the north row.
 
 ## Targets and results
 
-Figures come from run 06, one `make signoff` in a clean clone of commit
-`3f048d6` (SIGNOFF PASS, own checks passed), with the RTL frozen at
-`102bbfa`. Each row names its source; the record is `runs/06_clean_rebuild.rst`.
+Figures come from run 09, one `make signoff` in a clean clone of commit
+`472397d` (release 1.1; SIGNOFF PASS, own checks passed). Each row names its
+source; the record is `runs/09_release_1_1.rst`, and run 06 (release 1.0) is
+beside it for comparison.
 
-| Target | Required | Measured | Source |
+| Target | Required | Release 1.1, run 09 | Release 1.0, run 06 |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.253 ns func, +13.41 ns shift; TNS 0 | run 06, sign-off |
-| Hold, slow / typical / fast | slack >= 0 | +0.207 / +0.128 / +0.083 ns | run 06, sign-off |
-| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 | bench workload |
-| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | bench workload |
-| Cancel pass | at most 264 cycles | 263 | bench workload |
-| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | run 06, sign-off |
-| Placed cells | about 31,000 | 37,816 (30,751 at synthesis, see below) | run 06, sign-off |
-| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | run 06, sign-off |
-| Starting utilization, aspect | 53%, 1.6:1 | 52.8% of the frozen core, 1.600 | run 06, floorplan |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.032 ns, 0.419 ns | run 06, clock_report.tcl |
-| SRAM clock lead | about 0.3 ns | 0.217 to 0.327 ns | run 06, clock_report.tcl |
-| Static IR drop | 3% per rail | 0.080% VDD, 0.073% VSS (fed at every TopMetal1 strap) | run 06, sign-off |
-| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | run 06, sign-off |
-| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | run 06, sign-off |
-| Power in the workload | | 31.27 mW (15.65 mW clock network) | run 06, sign-off |
-| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | run 06, slice_check.tcl |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.276 ns func, +14.16 ns shift; TNS 0 | +0.253, +13.41 |
+| Hold, slow / typical / fast | slack >= 0 | +0.252 / +0.151 / +0.055 ns | +0.207 / +0.128 / +0.083 |
+| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same |
+| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same |
+| Cancel pass | at most 264 cycles | 263 | same |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | same |
+| Power in the workload, typical corner | at most 20.0 mW (goal of 1.1) | 11.58 mW | 31.27 mW |
+| Clock network power | at most 6.0 mW (goal of 1.1) | 4.31 mW | 15.65 mW |
+| Placed cells | about 31,000 | 38,283 (30,237 at synthesis without its buffers) | 37,816 |
+| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same |
+| Starting utilization, aspect | 53%, 1.6:1 | 52.8% of the frozen core, 1.600 | same |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.341 ns, 0.414 ns (clock report) | 2.032, 0.419 |
+| SRAM clock lead | up to about 0.3 ns | 0.127 to 0.286 ns (clock report) | 0.217 to 0.327 |
+| Static IR drop | 3% per rail | 0.098% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.080%, 0.073% |
+| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same |
+| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | same |
+| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | same |
 
 ## Closed and open
 
-The block is **signed off**: run 06 rebuilt it from a clean checkout of
-`3f048d6` in one `make signoff` (72 minutes at 8 threads) and gave
-`SIGNOFF PASS mps: 28 passed`, and the project's own checks (scan shift
-simulation, four-state simulation, floorplan and scan targets, insertion
-delay and skew, slice check after placement and after routing) passed on the
-same database.
+Release 1.1 is **signed off**: run 09 rebuilt it from a clean checkout of
+`472397d` in one `make signoff` (69 minutes at 8 threads) and gave
+`SIGNOFF PASS mps: 28 passed`, with both power goals met, and the project's
+own checks (scan shift simulation, four-state simulation, floorplan and scan
+targets, insertion delay and skew, slice check after placement and after
+routing) passed on the same database. The release run on that database
+(runs/10, `signoff run signoff/mps.toml --release`) gave
+`SIGNOFF PASS mps: 30 passed`, with `lock` and `record` passing too.
 
-RTL freeze: the RTL is frozen at commit `102bbfa`, and the outline is frozen
-with it. Any later RTL change needs a reason from a report, a review row or a
-failing test.
-
-Closed: the specification (`doc/spec.rst`, with the size at 8 lanes), the
-interface (`doc/interface.rst`), the review table (`doc/design_review.rst`,
-R1 to R17), the bit-exact model, the RTL, the bench (12 runs, 100% line and
-branch coverage with four listed exclusions), constraints for `func` and
-`shift`, the flow to GDS and hand-off views, the integration notes
-(`doc/integration.rst`), and the project's own checks, each seen to fail once
-on a bad input.
+Closed: the specification (`doc/spec.rst`), the interface
+(`doc/interface.rst`, unchanged by 1.1), the review table
+(`doc/design_review.rst`, R1 to R17 and the clock gating review G1 to G13),
+the bit-exact model, the RTL with 26 clock gates, the bench (12 runs, 100%
+line and branch coverage with four listed exclusions, unchanged since 1.0 and
+locked), constraints for `func` and `shift`, the flow to GDS and hand-off
+views, the integration notes (`doc/integration.rst`), and the project's own
+checks, each seen to fail once on a bad input.
 
 Open and weak points:
-- Placed cells are 37,816 against about 31,000. The 31,000 is what synthesis
+- Placed cells are 38,283 against about 31,000. The 31,000 is what synthesis
   gives at 8 lanes, the smallest lane count the plan allows, and the layout
-  stages add about 7,000 (specification, section Size). Hold repair's 850
-  delay cells and buffers are the area left to recover.
+  stages add about 8,000 (specification, section Size). Hold repair adds
+  1,439 delay cells and buffers, 589 more than in 1.0, and is the area left
+  to recover.
 - Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
   (90, 93) are proven to change no output by unit proofs that finish
   (`tests/formal`, in CI), which the tool does not see. Two (10, 102) end a
   `NOT_READY` window one ring cycle earlier or later than the design, which
   the interface allows, so no test at the ports may tell them apart. They are
   listed in `doc/test_plan.rst`, section Mutants.
-- The kit's extra DRC rules have no result. The whole run leaves them out,
-  as at a release above 10,000 cells, and `make drc-extra` runs them alone.
-  On run 06's GDS, on one core, the two other items of that run passed, but
-  the extra rules' deck (run flat on one thread) had not finished after
-  180 minutes, and the command stopped it: `SIGNOFF FAIL mps-drc-extra`,
-  `klayout had not finished after 180 minutes`. Its configuration now allows
-  twice that (`patience = 6`), which has not been tried.
-- The release run (runs/07) gave `SIGNOFF PASS mps: 30 passed` with
-  `--release` on run 06's database, at commit `c9201ac`, and release 1.0 is
-  tagged (see below).
+- The kit's extra DRC rules are left out of the whole run, as at a release
+  above 10,000 cells, and `make drc-extra` runs them alone. Release 1.0's
+  attempt ran on one core and stopped at its time-out with no result. For
+  1.1 the command runs on THREADS cores, which split the deck into parts
+  that run side by side. On run 09's GDS (`make drc-extra THREADS=4`, in
+  the clone of run 09) it had not finished when this commit was made, and
+  the same command on a scratch build's GDS of the same RTL and flow had
+  passed five of the deck's six parts and its front-end, back-end and well
+  checks with no marker (the longest part took 6,442 s), with one part still
+  running. The result is recorded in a later commit.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
-  the chip's own drop comes on top.
+  the chip's own drop comes on top. Its worst point is now at the clock
+  tree's hub buffer.
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
+
+## Release 1.1
+
+Release 1.1 cuts the block's power from 31.27 to 11.58 mW in the sustained
+workload, and the clock network's from 15.65 to 4.31 mW, with the outline,
+the clock and every target of 1.0 held. Twenty more register groups that
+load in few cycles now sit behind clock gates (the code generators, the
+sample port and write-data registers, the event and record queues, the
+report port data, the SRAM read registers and the ring crossing's
+registers), and the clock tree's leaves and free-running stripes are sized
+to their loads. The power breakdown before and after, the activity that
+chose the gated groups, the tree attempts and run 09 are in
+`runs/09_release_1_1.rst`.
+
+Release 1.1 is the annotated tag `v1.1`. To build it, clone the repository
+into an empty folder, check out `v1.1` and run `make signoff THREADS=8`; the
+views appear in `build/flow/views`, and `make integration-tables RUN=...`
+writes the tables of `doc/integration.rst` from them.
+
+Moved with the change: hold at the fast corner falls from +0.083 to
++0.055 ns (worst at the tail memory's data input), insertion delay rises
+from 2.032 to 2.341 ns because a gate and its leaf tree sit below the hub,
+the SRAMs' lead is 0.127 to 0.286 ns instead of 0.217 to 0.327 ns, hold
+repair needs 589 more cells, and the timing models' port figures move with
+the later tree, every port within its budget (`doc/integration.rst`, section
+Port timing).
 
 ## Release 1.0
 
 Release 1.0 is the annotated tag `v1.0` on commit `e5eeb73`. It hands over the
 block of run 06, built in one `make signoff` from a clean clone of `3f048d6`;
 the release run (runs/07, `signoff run signoff/mps.toml --release` on that
-database at `c9201ac`) gave `SIGNOFF PASS mps: 30 passed`. The commits after
-`3f048d6` up to the tag change documents, records, the integration table
-generator, the unit proofs and CI only. Run 08 (runs/08) cloned that commit into an empty folder and followed this
-README: `make ci` passed, and `make signoff` gave SIGNOFF PASS with the
-routed layout and the views byte for byte the same as run 06's.
+database at `c9201ac`) gave `SIGNOFF PASS mps: 30 passed`. Run 08 (runs/08)
+cloned that commit into an empty folder and followed the README of the time:
+`make ci` passed, and `make signoff` gave SIGNOFF PASS with the routed layout
+and the views byte for byte the same as run 06's.
 
-The views are the set listed under Hand-off views. To rebuild them, clone the
-tag into an empty folder and run `make signoff THREADS=8` (or `make views` for
-the views alone); they appear in `build/flow/views`, and
-`make integration-tables RUN=...` writes the tables of `doc/integration.rst`
-from them.
-
-What stays open at 1.0: the placed cells above the first plan (specification,
-section Size), mutants 10 and 102 (allowed by the interface), the kit's extra
-DRC rules (no result, see above), the ideal supply behind the IR figure, and the
-points of `doc/integration.rst`, section Not checked, and estimates.
+To rebuild release 1.0, clone the repository into an empty folder, check out
+`v1.0` (or commit `e5eeb73`) and run `make signoff THREADS=8`; the views
+appear in `build/flow/views`. A clean build of `e5eeb73` for run 09's
+measurements gave the same power as run 06 (31.27 mW).
 
 ## Building and testing
 
@@ -131,17 +154,21 @@ writes the committed `tests/cases`, then `signoff run signoff/mps.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation
 (`tests/fourstate`), the unit proofs (`tests/formal`), the flow through
 detailed placement, `signoff run --early` on the placed database, and the
-floorplan check. The SDC check, the unit proofs and the floorplan check are
-each also run once on a bad input and must fail there.
+floorplan check. The SDC check, the power table, the unit proofs and the
+floorplan check are each also run once on a bad input and must fail there.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, every
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
-with `--record`, and the project's own checks (72 minutes at 8 threads).
+with `--record`, the power breakdown of its power report
+(`build/flow/reports/power_table.rst`), and the project's own checks
+(69 minutes at 8 threads).
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make reports` (cell table, worst
 endpoints, congestion summary, layout picture), `make check-floorplan`,
-`make clock-report`, `make slice-check`, `make drc-extra` and
-`make integration-tables RUN=...`. A stage reruns when the content of its
+`make clock-report`, `make slice-check`, `make drc-extra` (the kit's extra
+DRC rules, which the whole run leaves out, on THREADS cores), `make activity`
+(each register group's load fraction in the workload, from an RTL simulation),
+`make power-table` and `make integration-tables RUN=...`. A stage reruns when the content of its
 inputs changes. `build/` holds every result and is never committed.
 
 ## Hand-off views
