@@ -412,3 +412,31 @@ table by class and stage, the ten worst func endpoints of each path group
 (setup at the slow corner, hold at the fast one) and the global-route
 congestion summary (Metal2 48.95%, Metal3 47.86%, no overflow). The layout
 picture is ``doc/images/layout.png``.
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drc-extra THREADS=4`` in run 09's clone ran
+``signoff run signoff/mps_drc_extra.toml --only drc -j 4`` on run 09's GDS,
+from 15:50. The command splits the kit's extra-rule deck into six parts and
+runs four side by side, each on one thread. By 17:55 these had finished,
+each with 0 markers (``*.lyrdb`` with no item):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Markers
+   * - Front-end, back-end and well checks
+     - 0, 0, 0
+   * - Extra rules, parts 0, 1, 2, 3 and 5 (part 0 took 6,153 s, the others
+       576 to 1,139 s)
+     - 0
+   * - Extra rules, part 4: the latch-up rules LU.c and LU.c1
+     - not finished
+
+Part 4 had not finished when this record was written, and the command's
+verdict is not known. The same command on the scratch build's GDS gave the
+same picture: every other part 0 markers, and part 4 still running after
+more than three hours. The configuration allows the deck six hours
+(``patience = 6``). The extra rules therefore stay open for 1.1.

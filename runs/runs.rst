@@ -113,3 +113,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 609,874 cells
+   * - 11 release 1.1 rebuilt from its tag
+     - GDS, views, SIGNOFF PASS
+     - +0.276 (extracted, propagated clocks)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 609,874 cells

@@ -78,16 +78,18 @@ Open and weak points:
   `NOT_READY` window one ring cycle earlier or later than the design, which
   the interface allows, so no test at the ports may tell them apart. They are
   listed in `doc/test_plan.rst`, section Mutants.
-- The kit's extra DRC rules are left out of the whole run, as at a release
-  above 10,000 cells, and `make drc-extra` runs them alone. Release 1.0's
-  attempt ran on one core and stopped at its time-out with no result. For
-  1.1 the command runs on THREADS cores, which split the deck into parts
-  that run side by side. On run 09's GDS (`make drc-extra THREADS=4`, in
-  the clone of run 09) it had not finished when this commit was made, and
-  the same command on a scratch build's GDS of the same RTL and flow had
-  passed five of the deck's six parts and its front-end, back-end and well
-  checks with no marker (the longest part took 6,442 s), with one part still
-  running. The result is recorded in a later commit.
+- The kit's extra DRC rules have no complete result. The whole run leaves
+  them out, as at a release above 10,000 cells, and `make drc-extra` runs
+  them alone. Release 1.0's attempt ran on one core and stopped at its
+  time-out. For 1.1 the command runs on THREADS cores, over which the deck
+  is split into parts. On run 09's GDS (`make drc-extra THREADS=4`, started
+  at 15:50 in run 09's clone), the front-end, back-end and well checks and
+  five of the six extra-rule parts finished with 0 markers, the longest in
+  6,153 s. The sixth part, the latch-up rules LU.c and LU.c1, was still
+  running at 17:55 and had not given a result when this commit was made; on
+  a scratch build's GDS of the same RTL and flow the same part had run for
+  over three hours without a result. Its time-out is 6 hours
+  (`patience = 6`). No verdict of the extra rules is claimed.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top. Its worst point is now at the clock
   tree's hub buffer.
@@ -108,10 +110,14 @@ to their loads. The power breakdown before and after, the activity that
 chose the gated groups, the tree attempts and run 09 are in
 `runs/09_release_1_1.rst`.
 
-Release 1.1 is the annotated tag `v1.1`. To build it, clone the repository
-into an empty folder, check out `v1.1` and run `make signoff THREADS=8`; the
-views appear in `build/flow/views`, and `make integration-tables RUN=...`
-writes the tables of `doc/integration.rst` from them.
+Release 1.1 is the annotated tag `v1.1` on commit `5cdfbe8`. To build it,
+clone the repository into an empty folder, check out `v1.1` and run
+`make signoff THREADS=8`; the views appear in `build/flow/views`, and
+`make integration-tables RUN=...` writes the tables of `doc/integration.rst`
+from them. Run 11 (runs/11) did exactly that from the tag: `.ci/run` passed
+with an empty `HOME` (503 s), and `make signoff` gave SIGNOFF PASS with 96 of
+97 figures, the routed DEF and every view but the dated SPEF and GDS byte
+for byte the same as run 09's.
 
 Moved with the change: hold at the fast corner falls from +0.083 to
 +0.055 ns (worst at the tail memory's data input), insertion delay rises
