@@ -418,8 +418,8 @@ The kit's extra DRC rules
 
 ``make drc-extra THREADS=4`` in run 09's clone ran
 ``signoff run signoff/mps_drc_extra.toml --only drc -j 4`` on run 09's GDS,
-from 15:50. The command splits the kit's extra-rule deck into six parts and
-runs four side by side, each on one thread. By 17:55 these had finished,
+from 15:48. The command splits the kit's extra-rule deck into six parts and
+runs four side by side, each on one thread. By 17:50 these had finished,
 each with 0 markers (``*.lyrdb`` with no item):
 
 .. list-table::

@@ -83,10 +83,10 @@ Open and weak points:
   them alone. Release 1.0's attempt ran on one core and stopped at its
   time-out. For 1.1 the command runs on THREADS cores, over which the deck
   is split into parts. On run 09's GDS (`make drc-extra THREADS=4`, started
-  at 15:50 in run 09's clone), the front-end, back-end and well checks and
+  at 15:48 in run 09's clone), the front-end, back-end and well checks and
   five of the six extra-rule parts finished with 0 markers, the longest in
   6,153 s. The sixth part, the latch-up rules LU.c and LU.c1, was still
-  running at 17:55 and had not given a result when this commit was made; on
+  running at 17:50 and had not given a result when this commit was made; on
   a scratch build's GDS of the same RTL and flow the same part had run for
   over three hours without a result. Its time-out is 6 hours
   (`patience = 6`). No verdict of the extra rules is claimed.
