@@ -435,8 +435,9 @@ each with 0 markers (``*.lyrdb`` with no item):
    * - Extra rules, part 4: the latch-up rules LU.c and LU.c1
      - not finished
 
-Part 4 had not finished when this record was written, and the command's
-verdict is not known. The same command on the scratch build's GDS gave the
-same picture: every other part 0 markers, and part 4 still running after
-more than three hours. The configuration allows the deck six hours
-(``patience = 6``). The extra rules therefore stay open for 1.1.
+Part 4 had not finished at 18:10, and the command's verdict on run 09's
+GDS is not known. The same command on the scratch build's GDS, from the same
+RTL and flow, finished with ``PASS drc 3 of 3 items passed, 10534 s`` and 0
+markers in every part, part 4 (LU.c and LU.c1, 0 errors each) after
+9,855 s. The configuration allows the deck six hours (``patience = 6``).
+The extra rules on the release GDS itself therefore stay open for 1.1.

@@ -86,10 +86,11 @@ Open and weak points:
   at 15:48 in run 09's clone), the front-end, back-end and well checks and
   five of the six extra-rule parts finished with 0 markers, the longest in
   6,153 s. The sixth part, the latch-up rules LU.c and LU.c1, was still
-  running at 17:50 and had not given a result when this commit was made; on
-  a scratch build's GDS of the same RTL and flow the same part had run for
-  over three hours without a result. Its time-out is 6 hours
-  (`patience = 6`). No verdict of the extra rules is claimed.
+  running at 18:10 and had not given a result when this commit was made, so
+  no verdict on run 09's GDS is claimed. On the scratch build's GDS of the
+  same RTL and flow (runs/09, section Judging the tree), the same command
+  finished: `PASS drc 3 of 3 items`, 0 markers, in 10,534 s, the latch-up
+  part alone 9,855 s.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top. Its worst point is now at the clock
   tree's hub buffer.
