@@ -186,3 +186,14 @@ power-table: $(B)/reports/tree_levels.tsv
 	@test -f $(POWER_REPORT) || { echo "power-table: $(POWER_REPORT) does not exist"; exit 1; }
 	$(PYTHON) flow/power_table.py $(POWER_REPORT) $< $(B)/reports/power_table.rst \
 	  --run "$(POWER_REPORT) at $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')"
+
+# Hold repair cells by the pin that each chain of them ends on
+$(B)/reports/hold_cells.rst: $(SCRIPTS)/hold_cells.tcl $(B)/6_final.odb
+	@mkdir -p $(B)/reports
+	HOLD_INPUT=$(B)/6_final.odb HOLD_OUTPUT=$@.new \
+	  HOLD_RUN="Database of the build at $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')." \
+	  $(OPENROAD) -exit -no_init $(SCRIPTS)/hold_cells.tcl > $(B)/logs/hold_cells.log 2>&1
+	mv $@.new $@
+
+.PHONY: hold-cells
+hold-cells: $(B)/reports/hold_cells.rst

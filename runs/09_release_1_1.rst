@@ -413,6 +413,30 @@ table by class and stage, the ten worst func endpoints of each path group
 congestion summary (Metal2 48.95%, Metal3 47.86%, no overflow). The layout
 picture is ``doc/images/layout.png``.
 
+Hold repair cells by end pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release, ``flow/scripts/hold_cells.tcl`` (``make hold-cells``)
+was run on run 09's ``6_final.odb`` in its clone, with the flow's port,
+wire, length and slew buffers looked through. Its table is
+``runs/09/hold_cells.rst``. Of the 1,439 hold repair cells (1,438
+``sg13g2_dlygate4sd3_1``), 912 lie on 898 scan-in paths from one flop's
+``Q`` to the next flop's ``SCD``, and every one of those 898 pairs has its
+two flops on different leaf clock nets. The chains are stitched by position
+before the tree is built (``flow/scripts/scan_stitch.tcl``), so a chain runs
+through the interleaved code generators and other gated groups, whose leaves
+differ in arrival by up to the skew (0.414 ns). The SRAM inputs take 323
+ends (240 of them data inputs), the input ports 81 and the output ports 42.
+A cell that serves several ends counts for each, so the column of cells sums
+above 1,439.
+
+This is the area named in the open points. Stitching each chain along the
+leaves of the built tree, so that a scan-in path stays on one leaf net where
+it can, would take most of the 912 cells away. That is not tried; it
+changes the layout and needs a new release and sign-off run. The script
+stops with an error on a database without hold cells (tried on run 09's
+``3_4_place_detail.odb``).
+
 The kit's extra DRC rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

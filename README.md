@@ -71,7 +71,10 @@ Open and weak points:
   gives at 8 lanes, the smallest lane count the plan allows, and the layout
   stages add about 8,000 (specification, section Size). Hold repair adds
   1,439 delay cells and buffers, 589 more than in 1.0, and is the area left
-  to recover.
+  to recover: 912 of them sit on 898 scan-in paths between flops on different
+  leaf clock nets, because the chains are stitched by position before the
+  tree is built (`make hold-cells` on run 09's database, `runs/09/hold_cells.rst`).
+  Stitching along the tree's leaves is not tried.
 - Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
   (90, 93) are proven to change no output by unit proofs that finish
   (`tests/formal`, in CI), which the tool does not see. Two (10, 102) end a
