@@ -323,7 +323,8 @@ the others while it lasts, so the master sends no frames while any
 Scan
 ----
 
-The flow stitches nine chains by location, each within one clock domain. In
+The flow stitches nine chains by location, each within one clock domain,
+with the flops behind one clock gate in a row. In
 scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
 ``scan_en`` opens the clock gates, and ``test_mode`` takes ``rst_n`` and
 ``ring_rst_n`` straight to the registers, so the tester holds both resets high

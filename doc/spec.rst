@@ -982,7 +982,10 @@ Scan and test
 The flow replaces the flops with scan flops and stitches nine chains, eight on
 ``clk`` (``scan_in`` and ``scan_out`` bits 0 to 7) and one on ``ring_clk``
 (bit 8). The chains are ordered by location and balanced, each stays within
-one clock domain, and none ends on a synchronizer's first stage. The RTL
+one clock domain, and none ends on a synchronizer's first stage. Within a
+chain the flops behind one clock gate follow each other, so that few scan-in
+paths cross between branches of the clock tree, where each crossing would
+need hold delay cells. The RTL
 declares ``scan_out`` and ties it low, and the stitching replaces the ties.
 In ``shift`` both clocks run at 25 MHz, ``scan_en`` opens the clock gates
 through its test enable, and ``test_mode`` lets the resets through the

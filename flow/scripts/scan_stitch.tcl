@@ -1,4 +1,4 @@
-# Scan chains stitched by location: eight on clk, one on ring_clk
+# Scan chains stitched by location, flops behind one clock gate in a row: eight on clk, one on ring_clk
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/3_2_slice.odb
 source [file dirname [info script]]/timing.tcl
@@ -104,6 +104,61 @@ proc serpentine {flops} {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
 }
 
+# The clock gate that a flop's clock passes, or the clock port if none
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq {}} {
+      return ""
+    }
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      return $object
+    }
+    set source [$object getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return [$source getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+      return ""
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# Serpentine order by clock group within a band
+# Flops behind one clock gate follow each other, so that a scan-in path leaves a gate's branch of
+# the tree only where one group ends. Groups go west to east by their mean x, and every other
+# group's serpentine runs east to west, so that one group ends near where the next begins.
+proc grouped_serpentine {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_group [lindex $flop 0]] $flop
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $group]
+  }
+  set order {}
+  set reverse 0
+  foreach item [lsort -real -index 0 $keyed] {
+    set part [serpentine [dict get $groups [lindex $item 1]]]
+    if {$reverse} {
+      set part [lreverse $part]
+    }
+    lappend order {*}$part
+    set reverse [expr {!$reverse}]
+  }
+  return $order
+}
+
 proc stitch {chain insts domain} {
   set block [ord::get_db_block]
 
@@ -160,9 +215,9 @@ set count [llength $flops]
 for {set chain 0} {$chain < 8} {incr chain} {
   set first [expr {$chain * $count / 8}]
   set last [expr {($chain + 1) * $count / 8 - 1}]
-  lappend chains $chain clk [serpentine [lrange $flops $first $last]]
+  lappend chains $chain clk [grouped_serpentine [lrange $flops $first $last]]
 }
-lappend chains 8 ring_clk [serpentine [dict get $domains ring_clk]]
+lappend chains 8 ring_clk [grouped_serpentine [dict get $domains ring_clk]]
 
 set listing [open $build_dir/scan_chains.txt w]
 puts $listing "# Scan chains written by flow/scripts/scan_stitch.tcl: chain, clock, flops from scan_in to scan_out"
