@@ -13,8 +13,8 @@ specified in *Saltpeter-MPS interface*, and the design with its budgets in
 Views
 -----
 
-The views come from run 09, a clean rebuild of every stage from the checkout
-at commit ``472397d`` (release 1.1), whose whole sign-off run gave
+The views come from run 12, a clean rebuild of every stage from the checkout
+at commit ``c8b35a8`` (release 1.2), whose whole sign-off run gave
 ``SIGNOFF PASS mps: 28 passed``. Every table in these notes is written from those
 views, the flow's final clock report and its scan chain listing by
 ``flow/integration_tables.py``. The script fails when it cannot read a figure,
@@ -338,7 +338,7 @@ while it shifts. The scan ports have half the shift period (20 ns) each way.
    :start-after: .. part scan
    :end-before: .. end scan
 
-The scan shift simulation (``tests/scan/run.sh``) on the netlist of run 09
+The scan shift simulation (``tests/scan/run.sh``) on the netlist of run 12
 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the nine
 chains. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
 SRAM arrays are tested only by functional access over the ring and the ports.
@@ -347,18 +347,18 @@ Power
 -----
 
 In the testbench's sustained workload (four users, standard slots, full
-windows and ``rpt_ready`` high), run 09 gives 11.58 mW for one copy at the
-typical corner (1.20 V, 25 C), of which 4.31 mW is in the clock network,
-4.97 mW in the registers, 1.46 mW in the other logic and 0.83 mW in the
-SRAMs. The six copies draw six times that, 69.5 mW. Release 1.0 drew
+windows and ``rpt_ready`` high), run 12 gives 11.54 mW for one copy at the
+typical corner (1.20 V, 25 C), of which 4.29 mW is in the clock network,
+4.98 mW in the registers, 1.44 mW in the other logic and 0.83 mW in the
+SRAMs. The six copies draw six times that, 69.3 mW. Release 1.0 drew
 31.27 mW for one copy (15.65 mW in the clock network). Most registers sit
 behind clock gates that open only when the register loads, so the power
 follows the traffic: with no chips arriving the code generators, the
 sample and report data registers and the SRAM read registers see no clock.
 
 With an ideal supply at every TopMetal1 strap, the static drop in the same
-workload is 1.18 mV (0.098%) on ``VDD``
-and 1.05 mV (0.087%) on ``VSS``, against
+workload is 1.26 mV (0.105%) on ``VDD``
+and 1.09 mV (0.091%) on ``VSS``, against
 the block's limit of 3% per rail. The chip's own drop down to the straps adds
 to these figures, so the chip grid must hold its drop at every strap of every
 copy within what the chip's limit leaves after the block's share.
@@ -386,4 +386,4 @@ These points were not checked, or rest on an estimate:
   simulated together. The testbench drives one copy.
 * The kit's extra DRC rules are left out of the sign-off, as at every release
   above 10,000 cells. ``make drc-extra`` runs them alone, and the README gives
-  their result on run 09's GDS.
+  their result on the GDS of run 09 (release 1.1) and run 12 (release 1.2).

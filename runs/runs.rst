@@ -121,3 +121,19 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 609,874 cells
+   * - 12 scratch build: run 09's placement with scan chains grouped by clock gate
+     - detailed route; timing, power, crossings, routing items (PASS)
+     - +0.333 (extracted, propagated clocks)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - router 0; kit deck not run
+     - 2,268,998 core; 597,016 cells
+   * - 12 release 1.2 from a clean clone of one commit, whole sign-off
+     - GDS, views, SIGNOFF PASS
+     - +0.333 (extracted, propagated clocks)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 597,016 cells

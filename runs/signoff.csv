@@ -3,17 +3,17 @@ mps,bench_lanes,8
 mps,bench_pass_cycles,263
 mps,bench_user_cycles,8320
 mps,bench_window_cycles,33284
-mps,cell_area_um2,609874
+mps,cell_area_um2,597016
 mps,core_area_um2,2.269e+06
 mps,die_area_um2,2.30939e+06
-mps,excepted_endpoints,1546
+mps,excepted_endpoints,1544
 mps,exceptions,10
-mps,hold_slack_ns,0.054963
+mps,hold_slack_ns,0.080287
 mps,max_delays_ns,73.02
 mps,period_ns,8.68
-mps,power_mw,11.5777
-mps,setup_slack_ns,0.276393
+mps,power_mw,11.5428
+mps,setup_slack_ns,0.332689
 mps,synth_cells,39275
-mps,timed_endpoints,19508
+mps,timed_endpoints,19507
 mps,user_cycles_ratio,1
-mps,wire_length_um,2.12346e+06
+mps,wire_length_um,2.16812e+06

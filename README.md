@@ -12,7 +12,7 @@ lanes, and the receiver ASIC carries six copies.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of run 09 (`make reports`): sample buffers and profile
+The routed block of run 12 (`make reports`): sample buffers and profile
 memories in grey along the south and north edges, the tail memory at the east
 end, the TopMetal1 supply straps in yellow, the hand-placed clock trunks in
 green, the lane slices in orange on the west of the band and the cancel
@@ -20,45 +20,49 @@ pipeline's slices near the north row.
 
 ## Targets and results
 
-Figures come from run 09, one `make signoff` in a clean clone of commit
-`472397d` (release 1.1; SIGNOFF PASS, own checks passed). Each row names its
-source; the record is `runs/09_release_1_1.rst`, and run 06 (release 1.0) is
-beside it for comparison.
+Figures come from run 12, one `make signoff` in a clean clone of commit
+`c8b35a8` (release 1.2; SIGNOFF PASS, own checks passed). Each row names its
+source; the record is `runs/12_release_1_2.rst`. Run 09 (release 1.1,
+`runs/09_release_1_1.rst`) and run 06 (release 1.0) are beside it.
 
-| Target | Required | Release 1.1, run 09 | Release 1.0, run 06 |
-|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.276 ns func, +14.16 ns shift; TNS 0 | +0.253, +13.41 |
-| Hold, slow / typical / fast | slack >= 0 | +0.252 / +0.151 / +0.055 ns | +0.207 / +0.128 / +0.083 |
-| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same |
-| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same |
-| Cancel pass | at most 264 cycles | 263 | same |
-| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | same |
-| Power in the workload, typical corner | at most 20.0 mW (goal of 1.1) | 11.58 mW | 31.27 mW |
-| Clock network power | at most 6.0 mW (goal of 1.1) | 4.31 mW | 15.65 mW |
-| Placed cells | about 31,000 | 38,283 (30,237 at synthesis without its buffers) | 37,816 |
-| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same |
-| Starting utilization, aspect | 53%, 1.6:1 | 52.8% of the frozen core, 1.600 | same |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.341 ns, 0.414 ns (clock report) | 2.032, 0.419 |
-| SRAM clock lead | up to about 0.3 ns | 0.127 to 0.286 ns (clock report) | 0.217 to 0.327 |
-| Static IR drop | 3% per rail | 0.098% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.080%, 0.073% |
-| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same |
-| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | same |
-| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same |
-| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | same |
+| Target | Required | Release 1.2, run 12 | Release 1.1, run 09 | Release 1.0, run 06 |
+|---|---|---|---|---|
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.276, +14.16 | +0.253, +13.41 |
+| Hold, slow / typical / fast | slack >= 0 | +0.304 / +0.166 / +0.080 ns | +0.252 / +0.151 / +0.055 | +0.207 / +0.128 / +0.083 |
+| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same | same |
+| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same | same |
+| Cancel pass | at most 264 cycles | 263 | same | same |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | same | same |
+| Power in the workload, typical corner | at most 20.0 mW (goal since 1.1) | 11.54 mW | 11.58 mW | 31.27 mW |
+| Clock network power | at most 6.0 mW (goal since 1.1) | 4.29 mW | 4.31 mW | 15.65 mW |
+| Placed cells | about 31,000 | 37,499 (30,237 at synthesis without its buffers) | 38,283 | 37,816 |
+| Hold repair cells | (part of the above) | 640 (`make hold-cells`) | 1,439 | 850 |
+| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same | same |
+| Starting utilization, aspect | 53%, 1.6:1 | 52.8% of the frozen core, 1.600 | same | same |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.357 ns, 0.439 ns (clock report) | 2.341, 0.414 | 2.032, 0.419 |
+| SRAM clock lead | up to about 0.3 ns | 0.110 to 0.299 ns (clock report) | 0.127 to 0.286 | 0.217 to 0.327 |
+| Static IR drop | 3% per rail | 0.105% VDD, 0.091% VSS (fed at every TopMetal1 strap) | 0.098%, 0.087% | 0.080%, 0.073% |
+| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same |
+| Kit's extra DRC rules (`make drc-extra`) | clean | see Closed and open | see Closed and open | timed out, no result |
+| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | same | same |
+| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | same | same |
 
 ## Closed and open
 
-Release 1.1 is **signed off**: run 09 rebuilt it from a clean checkout of
-`472397d` in one `make signoff` (69 minutes at 8 threads) and gave
+Release 1.2 is **signed off**: run 12 rebuilt it from a clean checkout of
+`c8b35a8` in one `make signoff` (60 minutes at 8 threads) and gave
 `SIGNOFF PASS mps: 28 passed`, with both power goals met, and the project's
 own checks (scan shift simulation, four-state simulation, floorplan and scan
 targets, insertion delay and skew, slice check after placement and after
-routing) passed on the same database. The release run on that database
-(runs/10, `signoff run signoff/mps.toml --release`) gave
-`SIGNOFF PASS mps: 30 passed`, with `lock` and `record` passing too.
+routing) passed on the same database.
+
+Release 1.1 (run 09, commit `472397d`, release run 10) and release 1.0
+(run 06, commit `3f048d6`, release run 07) were signed off the same way and
+stay buildable from their tags.
 
 Closed: the specification (`doc/spec.rst`), the interface
-(`doc/interface.rst`, unchanged by 1.1), the review table
+(`doc/interface.rst`, unchanged by 1.1 and 1.2), the review table
 (`doc/design_review.rst`, R1 to R17 and the clock gating review G1 to G13),
 the bit-exact model, the RTL with 26 clock gates, the bench (12 runs, 100%
 line and branch coverage with four listed exclusions, unchanged since 1.0 and
@@ -67,39 +71,53 @@ views, the integration notes (`doc/integration.rst`), and the project's own
 checks, each seen to fail once on a bad input.
 
 Open and weak points:
-- Placed cells are 38,283 against about 31,000. The 31,000 is what synthesis
+- Placed cells are 37,499 against about 31,000. The 31,000 is what synthesis
   gives at 8 lanes, the smallest lane count the plan allows, and the layout
-  stages add about 8,000 (specification, section Size). Hold repair adds
-  1,439 delay cells and buffers, 589 more than in 1.0, and is the area left
-  to recover: 912 of them sit on 898 scan-in paths between flops on different
-  leaf clock nets, because the chains are stitched by position before the
-  tree is built (`make hold-cells` on run 09's database, `runs/09/hold_cells.rst`).
-  Stitching along the tree's leaves is not tried.
+  stages add the rest (specification, section Size; cell table in
+  `runs/12/cell_table.rst`): 3,899 electrical repair buffers, 1,586 clock
+  tree cells, 871 tie cells, 640 hold repair cells and 149 port buffers.
+  Release 1.2 took the hold repair cells from 1,439 to 640; the electrical
+  repair buffers are now the largest part, and their cause was not looked
+  into.
 - Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
   (90, 93) are proven to change no output by unit proofs that finish
   (`tests/formal`, in CI), which the tool does not see. Two (10, 102) end a
   `NOT_READY` window one ring cycle earlier or later than the design, which
   the interface allows, so no test at the ports may tell them apart. They are
   listed in `doc/test_plan.rst`, section Mutants.
-- The kit's extra DRC rules have no complete result. The whole run leaves
-  them out, as at a release above 10,000 cells, and `make drc-extra` runs
-  them alone. Release 1.0's attempt ran on one core and stopped at its
-  time-out. For 1.1 the command runs on THREADS cores, over which the deck
-  is split into parts. On run 09's GDS (`make drc-extra THREADS=4`, started
-  at 15:48 in run 09's clone), the front-end, back-end and well checks and
-  five of the six extra-rule parts finished with 0 markers, the longest in
-  6,153 s. The sixth part, the latch-up rules LU.c and LU.c1, was still
-  running at 18:10 and had not given a result when this commit was made, so
-  no verdict on run 09's GDS is claimed. On the scratch build's GDS of the
-  same RTL and flow (runs/09, section Judging the tree), the same command
-  finished: `PASS drc 3 of 3 items`, 0 markers, in 10,534 s, the latch-up
-  part alone 9,855 s.
+- The kit's extra DRC rules have no verdict yet on either release's GDS.
+  The whole run leaves them out, as at a release above 10,000 cells, and
+  `make drc-extra` runs them alone, split into parts on THREADS cores. On
+  run 09's GDS (release 1.1) every part but the latch-up rules finished with
+  0 markers; on run 12's GDS the command is running. Release 1.0's attempt
+  ran on one core and stopped at its time-out.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
-  the chip's own drop comes on top. Its worst point is now at the clock
-  tree's hub buffer.
+  the chip's own drop comes on top. In run 12 its worst point on `VDD`
+  (1.26 mV) lies near the middle of the block, at (967.7, 601.0) um.
+- The worst hold endpoint, `u_prof1.u_macro/A_WEN` (+0.080 ns at the fast
+  corner), is one that the flow's hold repair at global route could not
+  mend within its setup margin (`runs/12_release_1_2.rst`); it passes at
+  sign-off, with less margin than the repair aims for.
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
+
+## Release 1.2
+
+Release 1.2 recovers hold repair area with the RTL, the constraints, the
+outline, the clock and the clock tree script of 1.1. The flow now stitches
+each scan chain with the flops behind one clock gate in a row
+(`flow/scripts/scan_stitch.tcl`). In 1.1, 898 scan-in paths crossed from one
+gate's branch of the tree to another's and took 912 delay cells, found by
+`make hold-cells` on run 09's database (`runs/09/hold_cells.rst`). In 1.2
+the hold repair cells fall from 1,439 to 640 and the placed cells from
+38,283 to 37,499; setup slack at the slow corner rises from +0.276 to
++0.333 ns and hold at the fast corner from +0.055 to +0.080 ns. Scan wires
+are longer (wire length +2.1%, shift setup slack -0.44 ns), skew rises from
+0.414 to 0.439 ns, and power is about the same (11.54 mW). Nothing at the
+ports or in the registers changes; the timing models' port figures move by
+a few tens of picoseconds (`doc/integration.rst`, section Port timing). The
+record is `runs/12_release_1_2.rst`.
 
 ## Release 1.1
 
@@ -171,7 +189,7 @@ floorplan check are each also run once on a bad input and must fail there.
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
 with `--record`, the power breakdown of its power report
 (`build/flow/reports/power_table.rst`), and the project's own checks
-(69 minutes at 8 threads).
+(60 minutes at 8 threads in run 12).
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make reports` (cell table, worst
 endpoints, congestion summary, layout picture), `make check-floorplan`,
