@@ -137,3 +137,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 597,016 cells
+   * - 13 release run on run 12's database
+     - SIGNOFF PASS (release)
+     - +0.333 (extracted, propagated clocks)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 597,016 cells

@@ -55,7 +55,9 @@ Release 1.2 is **signed off**: run 12 rebuilt it from a clean checkout of
 `SIGNOFF PASS mps: 28 passed`, with both power goals met, and the project's
 own checks (scan shift simulation, four-state simulation, floorplan and scan
 targets, insertion delay and skew, slice check after placement and after
-routing) passed on the same database.
+routing) passed on the same database. The release run on that database
+(runs/13, `signoff run signoff/mps.toml --release`) gave
+`SIGNOFF PASS mps: 30 passed`, with `lock` and `record` passing too.
 
 Release 1.1 (run 09, commit `472397d`, release run 10) and release 1.0
 (run 06, commit `3f048d6`, release run 07) were signed off the same way and
@@ -118,6 +120,12 @@ are longer (wire length +2.1%, shift setup slack -0.44 ns), skew rises from
 ports or in the registers changes; the timing models' port figures move by
 a few tens of picoseconds (`doc/integration.rst`, section Port timing). The
 record is `runs/12_release_1_2.rst`.
+
+Release 1.2 is the annotated tag `v1.2`. To build it,
+clone the repository into an empty folder, check out `v1.2` and run
+`make signoff THREADS=8`; the views appear in `build/flow/views`. Run 12
+built commit `c8b35a8`, and the commits up to the tag change only documents,
+run records and `runs/signoff.csv`.
 
 ## Release 1.1
 
