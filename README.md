@@ -118,7 +118,9 @@ the hold repair cells fall from 1,439 to 640 and the placed cells from
 are longer (wire length +2.1%, shift setup slack -0.44 ns), skew rises from
 0.414 to 0.439 ns, and power is about the same (11.54 mW). Nothing at the
 ports or in the registers changes; the timing models' port figures move by
-a few tens of picoseconds (`doc/integration.rst`, section Port timing). The
+up to 0.14 ns (report port clock to output at the slow corner, 4.619 to
+4.759 ns against at most 7.137 ns), each within its budget
+(`doc/integration.rst`, section Port timing). The
 record is `runs/12_release_1_2.rst`.
 
 Release 1.2 is the annotated tag `v1.2`. To build it,
