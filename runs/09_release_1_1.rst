@@ -464,4 +464,41 @@ GDS is not known. The same command on the scratch build's GDS, from the same
 RTL and flow, finished with ``PASS drc 3 of 3 items passed, 10534 s`` and 0
 markers in every part, part 4 (LU.c and LU.c1, 0 errors each) after
 9,855 s. The configuration allows the deck six hours (``patience = 6``).
-The extra rules on the release GDS itself therefore stay open for 1.1.
+The extra rules on the release GDS itself were therefore left open at first.
+
+A second run on the same file (run 09's ``6_final.gds``, SHA-256
+``52c044d1...d06057``, written at 15:47 of run 09) ran the command of
+``make drc-extra THREADS=4`` with an output folder of its own,
+``signoff run signoff/mps_drc_extra.toml --only drc -j 4``, from 18:31 of
+the following day, beside the other runs of that day. It
+finished after 10,112 s (peak 3.1 GB)::
+
+   PASS  drc          3 of 3 items passed, 10109 s
+
+Every part's report holds no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Markers
+     - Time
+   * - Front-end, back-end and well checks
+     - 0, 0, 0
+     - 389 s, 362 s, 406 s
+   * - Extra rules, parts 1, 2, 3 and 5
+     - 0
+     - 1,034 s, 1,072 s, 975 s, 592 s
+   * - Extra rules, part 0
+     - 0
+     - 5,917 s
+   * - Extra rules, part 4: the latch-up rules LU.c and LU.c1
+     - 0 (0 errors each)
+     - 9,493 s
+
+Parts ran four at a time, each on one thread, from 18:41:44; the times are
+from each part's first log line to its report.
+
+The command notes that the SRAM macros are black boxes whose inside it does
+not check (the kit's own layouts), and that density was not checked. Release
+1.1's GDS passes the kit's extra DRC rules.

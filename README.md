@@ -43,7 +43,7 @@ source; the record is `runs/12_release_1_2.rst`. Run 09 (release 1.1,
 | SRAM clock lead | up to about 0.3 ns | 0.110 to 0.299 ns (clock report) | 0.127 to 0.286 | 0.217 to 0.327 |
 | Static IR drop | 3% per rail | 0.105% VDD, 0.091% VSS (fed at every TopMetal1 strap) | 0.098%, 0.087% | 0.080%, 0.073% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | see Closed and open | see Closed and open | timed out, no result |
+| Kit's extra DRC rules (`make drc-extra`) | clean | see Closed and open | PASS, 0 markers (runs/09) | timed out, no result |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same |
 | Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | same | same |
@@ -87,12 +87,14 @@ Open and weak points:
   `NOT_READY` window one ring cycle earlier or later than the design, which
   the interface allows, so no test at the ports may tell them apart. They are
   listed in `doc/test_plan.rst`, section Mutants.
-- The kit's extra DRC rules have no verdict yet on either release's GDS.
-  The whole run leaves them out, as at a release above 10,000 cells, and
+- The kit's extra DRC rules have no verdict yet on release 1.2's GDS. The
+  whole run leaves them out, as at a release above 10,000 cells, and
   `make drc-extra` runs them alone, split into parts on THREADS cores. On
-  run 09's GDS (release 1.1) every part but the latch-up rules finished with
-  0 markers; on run 12's GDS the command is running. Release 1.0's attempt
-  ran on one core and stopped at its time-out.
+  run 12's GDS the command is running. On run 09's GDS (release 1.1) it
+  gave `PASS drc 3 of 3 items passed` with 0 markers in every part, after
+  10,112 s at THREADS=4, the latch-up rules (LU.c, LU.c1) alone 9,493 s
+  (`runs/09_release_1_1.rst`, section The kit's extra DRC rules). Release
+  1.0's attempt ran on one core and stopped at its time-out.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top. In run 12 its worst point on `VDD`
   (1.26 mV) lies near the middle of the block, at (967.7, 601.0) um.
