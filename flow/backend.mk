@@ -197,3 +197,14 @@ $(B)/reports/hold_cells.rst: $(SCRIPTS)/hold_cells.tcl $(B)/6_final.odb
 
 .PHONY: hold-cells
 hold-cells: $(B)/reports/hold_cells.rst
+
+# Electrical repair buffers by repair and by the root driver of their net
+$(B)/reports/repair_buffers.rst: $(SCRIPTS)/repair_buffers.tcl $(B)/6_final.odb
+	@mkdir -p $(B)/reports
+	REPAIR_INPUT=$(B)/6_final.odb REPAIR_OUTPUT=$@.new \
+	  REPAIR_RUN="Database of the build at $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')." \
+	  $(OPENROAD) -exit -no_init $(SCRIPTS)/repair_buffers.tcl > $(B)/logs/repair_buffers.log 2>&1
+	mv $@.new $@
+
+.PHONY: repair-buffers
+repair-buffers: $(B)/reports/repair_buffers.rst

@@ -216,6 +216,22 @@ worst endpoints of each func path group, the congestion summary and the
 power table (``power_release_1_2.rst``). The layout picture
 ``doc/images/layout.png`` is run 12's.
 
+Electrical repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run, ``flow/scripts/repair_buffers.tcl``
+(``make repair-buffers``) was run on run 12's ``6_final.odb``; its table is
+``runs/12/repair_buffers.rst``. Of the 3,899 electrical repair buffers,
+3,030 were added for fanout (2,933 ``sg13g2_buf_1``), 687 carry the
+resizer's ``wire`` prefix, 133 were added for maximum wire length and 49
+for load slew. Traced back through other repair buffers, 843 serve
+an input port, 832 of them ``scan_en``, which drives the scan enable of all
+4,403 scan flops and the test enable of the 26 clock gates under the kit's
+fanout limit of 8; 1,047 serve flops and the rest logic cells. These are
+now the largest part of the cells that the layout adds. The script stops
+with an error on a database without such buffers (tried on run 12's
+``2_3_pdn.odb``).
+
 Own checks
 ~~~~~~~~~~
 

@@ -78,9 +78,11 @@ Open and weak points:
   stages add the rest (specification, section Size; cell table in
   `runs/12/cell_table.rst`): 3,899 electrical repair buffers, 1,586 clock
   tree cells, 871 tie cells, 640 hold repair cells and 149 port buffers.
-  Release 1.2 took the hold repair cells from 1,439 to 640; the electrical
-  repair buffers are now the largest part, and their cause was not looked
-  into.
+  Release 1.2 took the hold repair cells from 1,439 to 640. The electrical
+  repair buffers are now the largest part: 3,030 of them keep the kit's
+  fanout limit of 8, and 832 sit in the tree of `scan_en` alone, which
+  reaches every scan flop and clock gate (`make repair-buffers` on run 12's
+  database, `runs/12/repair_buffers.rst`). Nothing was tried on them.
 - Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
   (90, 93) are proven to change no output by unit proofs that finish
   (`tests/formal`, in CI), which the tool does not see. Two (10, 102) end a
