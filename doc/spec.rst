@@ -815,46 +815,61 @@ Size
 The block was planned at about 31,000 placed cells. That figure is what
 synthesis gives at L = 8, the smallest lane count that the plan allows,
 before the layout stages add their cells. The layout adds about
-7,000 more, so the planned size at L = 8 is about 38,000 placed cells (37,816
-in run 06). The classes below are from the clean rebuild of run 06 (runs,
-run 06, with the table for every stage).
+7,000 more, so the planned size at L = 8 is about 38,000 placed cells
+(37,816 in run 06, release 1.0; 38,283 in run 09, release 1.1; 37,499 in
+run 12, release 1.2). The classes below are from the clean rebuilds of run 06
+and run 12 (runs, runs 06 and 12, with the table for every stage). Release
+1.1 added 20 clock gates and sized the tree's leaves; release 1.2 orders the
+scan chains by clock gate, which took the hold cells from 1,439 (run 09) to
+640.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 40 12 12 36
 
    * - Class
-     - Cells
+     - Run 06
+     - Run 12
      - Added by
    * - Logic gates, inverters, flip-flops, clock gates
      - 30,751
+     - 30,235
      - Synthesis
    * - Tie cells
      - 905
+     - 871
      - Floorplan, shared after slicing
    * - Buffers for fanout, slew and long wires
+     - 3,899
      - 3,899
      - Placement (``repair_design``)
    * - Clock tree buffers and loads
      - 1,125
+     - 1,586
      - Clock tree stage
    * - Hold delay cells and buffers
      - 850
+     - 640
      - Hold repair after the tree and at global route
    * - Port buffers
      - 148
+     - 149
      - Detailed placement
    * - SRAM output buffers
      - 54
+     - 31
      - Global route
    * - Setup repair buffers
      - 40
+     - 41
      - Detailed placement to global route
    * - Antenna diodes
      - 44
+     - 47
      - Global and detailed route
    * - Placed cells
      - 37,816
+     - 37,499
      -
 
 Synthesis itself leaves 9,243 buffers in the netlist, and the floorplan stage
