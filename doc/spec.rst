@@ -875,18 +875,23 @@ scan chains by clock gate, which took the hold cells from 1,439 (run 09) to
 Synthesis itself leaves 9,243 buffers in the netlist, and the floorplan stage
 removes every one of them before any other cell is added. Most of the
 electrical repair buffers serve the Liberty limit of eight loads a net:
-``scan_en`` alone reaches all 4,396 flops and takes about 630 buffers. The
+``scan_en`` alone reaches all 4,403 scan flops and the 26 clock gates and
+takes 832 buffers in run 12 (``runs/12/repair_buffers.rst``). The
 code bits broadcast to the lanes (about 260 loads each), the reset trees and
 some 350 other nets of more than eight loads take the rest. Every flop of the kit has a reset pin, so a register
 without a reset gets its pin tied high. ``repair_tie_fanout`` first gives each
 such pin a tie cell of its own (4,827), and the slice stage then groups the
 loads in 40 um squares to share one tie cell for up to eight pins, which
-leaves 905.
+leaves 905 in run 06 and 871 in run 12.
 
-The area left to recover is in hold repair. It keeps 0.15 ns of margin at
-global route, because detailed routing takes about 0.1 ns off the fast
-corner, and its 850 delay cells and buffers take 13,880 um2. Some of them
-might go with a smaller margin, which was not tried.
+Hold repair keeps 0.15 ns of margin at global route, because detailed
+routing takes about 0.1 ns off the fast corner. In release 1.1 it took 1,439
+delay cells, 912 of them on scan-in paths between flops behind different
+clock gates. Release 1.2 stitches the flops behind one gate in a row, and
+the hold cells fall to 640 (10,451 um2 in run 12), most of them at SRAM
+inputs. Some might go with a smaller margin, which was not tried. The
+fanout buffers, above all the tree of ``scan_en``, are now the largest area
+that the layout adds.
 
 Data flows west to east along a middle band, and the macros line the south
 and north edges with their pins (all on one long edge) facing the band. On
