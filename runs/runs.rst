@@ -145,3 +145,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 597,016 cells
+   * - 14 release 1.2 rebuilt from its tag
+     - GDS, views, SIGNOFF PASS
+     - +0.333 (extracted, propagated clocks)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 597,016 cells

@@ -127,11 +127,14 @@ up to 0.14 ns (report port clock to output at the slow corner, 4.619 to
 (`doc/integration.rst`, section Port timing). The
 record is `runs/12_release_1_2.rst`.
 
-Release 1.2 is the annotated tag `v1.2`. To build it,
+Release 1.2 is the annotated tag `v1.2` on commit `9223104`. To build it,
 clone the repository into an empty folder, check out `v1.2` and run
 `make signoff THREADS=8`; the views appear in `build/flow/views`. Run 12
 built commit `c8b35a8`, and the commits up to the tag change only documents,
-run records and `runs/signoff.csv`.
+run records and `runs/signoff.csv`. Run 14 (runs/14) followed these steps
+from the tag: `.ci/run` passed with an empty home folder (609 s), and
+`make signoff` gave SIGNOFF PASS with 96 of 97 figures, the routed DEF and
+every view but the dated SPEF byte for byte the same as run 12's.
 
 ## Release 1.1
 
