@@ -241,3 +241,39 @@ On run 12's database, in the same command: scan shift simulation
 the core, every macro and keep-out as frozen), insertion delay 2.357 ns and
 skew 0.439 ns (``PASS``), slice check ``PASS`` after placement and after
 routing (1,048 registers, 0.00 um).
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 12's clone we ran the command of ``make drc-extra THREADS=4``,
+``signoff run signoff/mps_drc_extra.toml --only drc -j 4``, on run 12's
+GDS (SHA-256 ``892002b2...20709``) from 20:23, beside the other runs of
+the day. It finished after 10,626 s (peak 3.2 GB)::
+
+   PASS  drc          3 of 3 items passed, 10622 s
+
+Every part's report holds no marker. Parts ran four at a time, each on one
+thread; the times are from each part's first log line to its report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Markers
+     - Time
+   * - Front-end, back-end and well checks
+     - 0, 0, 0
+     - 449 s, 436 s, 410 s
+   * - Extra rules, parts 1, 2, 3 and 5
+     - 0
+     - 992 s, 1,104 s, 956 s, 573 s
+   * - Extra rules, part 0
+     - 0
+     - 6,148 s
+   * - Extra rules, part 4: the latch-up rules LU.c and LU.c1
+     - 0 (0 errors each)
+     - 10,043 s
+
+The command notes that the SRAM macros are black boxes whose inside it does
+not check (the kit's own layouts), and that density was not checked. Run 14
+rebuilt the same routed DEF from the tag, so its GDS has the same layout.

@@ -43,7 +43,7 @@ source; the record is `runs/12_release_1_2.rst`. Run 09 (release 1.1,
 | SRAM clock lead | up to about 0.3 ns | 0.110 to 0.299 ns (clock report) | 0.127 to 0.286 | 0.217 to 0.327 |
 | Static IR drop | 3% per rail | 0.105% VDD, 0.091% VSS (fed at every TopMetal1 strap) | 0.098%, 0.087% | 0.080%, 0.073% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | see Closed and open | PASS, 0 markers (runs/09) | timed out, no result |
+| Kit's extra DRC rules (`make drc-extra`) | clean | PASS, 0 markers (runs/12) | PASS, 0 markers (runs/09) | timed out, no result |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same |
 | Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | same | same |
@@ -58,6 +58,14 @@ targets, insertion delay and skew, slice check after placement and after
 routing) passed on the same database. The release run on that database
 (runs/13, `signoff run signoff/mps.toml --release`) gave
 `SIGNOFF PASS mps: 30 passed`, with `lock` and `record` passing too.
+The kit's extra DRC rules, which the whole run leaves out as at every
+release above 10,000 cells, were run apart by the command of
+`make drc-extra THREADS=4` on the GDS of both signed-off releases and gave
+`PASS drc 3 of 3 items passed` with 0 markers in every part: on run 12's
+GDS (1.2) in 10,626 s, on run 09's (1.1) in 10,112 s, the latch-up rules
+(LU.c, LU.c1) taking most of it (`runs/12_release_1_2.rst` and
+`runs/09_release_1_1.rst`, sections The kit's extra DRC rules). Release
+1.0's attempt ran on one core and stopped at its time-out.
 
 Release 1.1 (run 09, commit `472397d`, release run 10) and release 1.0
 (run 06, commit `3f048d6`, release run 07) were signed off the same way and
@@ -89,14 +97,6 @@ Open and weak points:
   `NOT_READY` window one ring cycle earlier or later than the design, which
   the interface allows, so no test at the ports may tell them apart. They are
   listed in `doc/test_plan.rst`, section Mutants.
-- The kit's extra DRC rules have no verdict yet on release 1.2's GDS. The
-  whole run leaves them out, as at a release above 10,000 cells, and
-  `make drc-extra` runs them alone, split into parts on THREADS cores. On
-  run 12's GDS the command is running. On run 09's GDS (release 1.1) it
-  gave `PASS drc 3 of 3 items passed` with 0 markers in every part, after
-  10,112 s at THREADS=4, the latch-up rules (LU.c, LU.c1) alone 9,493 s
-  (`runs/09_release_1_1.rst`, section The kit's extra DRC rules). Release
-  1.0's attempt ran on one core and stopped at its time-out.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top. In run 12 its worst point on `VDD`
   (1.26 mV) lies near the middle of the block, at (967.7, 601.0) um.
