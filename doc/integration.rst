@@ -324,7 +324,10 @@ Scan
 ----
 
 The flow stitches nine chains by location, each within one clock domain,
-with the flops behind one clock gate in a row. In
+with the flops behind one clock gate in a row. Release 1.2 ordered the flops
+so: chains 0 to 7 hold the same flops as 1.1's in a different order, chain 8
+is unchanged, and ports and lengths are the same. Patterns come from the
+release's own netlist. In
 scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
 ``scan_en`` opens the clock gates, and ``test_mode`` takes ``rst_n`` and
 ``ring_rst_n`` straight to the registers, so the tester holds both resets high

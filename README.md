@@ -121,7 +121,11 @@ the hold repair cells fall from 1,439 to 640 and the placed cells from
 +0.333 ns and hold at the fast corner from +0.055 to +0.080 ns. Scan wires
 are longer (wire length +2.1%, shift setup slack -0.44 ns), skew rises from
 0.414 to 0.439 ns, and power is about the same (11.54 mW). Nothing at the
-ports or in the registers changes; the timing models' port figures move by
+functional ports or in the registers changes. The nine chains keep their
+ports, lengths and flops, but chains 0 to 7 hold their flops in a new
+order (chain 8 on `ring_clk` is unchanged), so scan patterns for 1.2 must
+be built from 1.2's own chain listing
+(`build/flow/scan_chains.txt`) and netlist. The timing models' port figures move by
 up to 0.14 ns (report port clock to output at the slow corner, 4.619 to
 4.759 ns against at most 7.137 ns), each within its budget
 (`doc/integration.rst`, section Port timing). The
