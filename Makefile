@@ -128,6 +128,9 @@ clean:
 # Back end: clock tree, routing, GDS and hand-off views
 -include flow/backend.mk
 
+# Release 1.3: the ECO on the routed database
+-include flow/eco.mk
+
 # Continuous integration
 # The test command of the README. Every step must pass; the wrong-sides DEF must
 # fail the floorplan check, and the model's self-test must fail on its wrong input.
@@ -143,7 +146,7 @@ ci-model:
 	python3 -m model.selftest
 	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
-	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power
+	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco
 	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
 	python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels.tsv $(B)/power_table_case.rst
 	! python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels_unknown_stage.tsv \
@@ -151,6 +154,11 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
+	$(MAKE) --no-print-directory eco-cases
+	! $(MAKE) --no-print-directory eco-src ECO_DIR=$(abspath build/eco_stale) ECO_PATCHES=tests/cases/eco/stale_context.patch \
+	  > $(B)/eco_stale.log 2>&1 || { echo "a patch with stale context was applied"; exit 1; }
+	$(SIGNOFF) run signoff/mps_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_eco_function -j $(THREADS)
+	$(MAKE) --no-print-directory eco-unit
 	tests/fourstate/run.sh
 	tests/formal/run.sh
 	! tests/formal/run.sh --fault > $(B)/formal_fault.log 2>&1 || { echo "a unit proof passed its fault task"; exit 1; }
@@ -163,13 +171,15 @@ ci-flow: place
 
 # Sign-off
 # Rebuilds every result that the configuration reads, runs the whole sign-off
-# and then the project's own checks. A miss stands in signoff/pending.
+# and then the project's own checks, for release 1.2 and then for the ECO of
+# release 1.3 on its database. A miss stands in signoff/pending.
 .PHONY: signoff own-checks
 signoff: gds views reports
 	status=0; \
 	$(SIGNOFF) run signoff/mps.toml --record --out $(CI_OUT)/full -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Each check runs even when an earlier one fails, and the target fails if any did.

@@ -285,3 +285,64 @@ names the check that shows the behaviour in the signed-off design.
        block it describes.
      - Moved.
      - none needed
+
+Clipped count review
+--------------------
+
+Release 1.3 adds the clipped-hypothesis count to the search end record. The
+change was reviewed against the requirements, the specification and the
+change itself by a reviewer who had not written it. The reviewer worked these
+cases through the patched RTL and the patched model, cycle by cycle where it
+mattered, and ran them in simulation with extra cases, hand-made wrong
+counters and a unit bench of the cancel unit: a dump window, ``rpt_ready`` low
+while the search end record waits, a core reset in pass 0 and in pass 3, a
+user with no accepted segment after a clipped search, all 256 hypotheses
+clipped, the first window after reset, several users in one window, a clipped
+value that pass 1 writes back, and the model against the RTL. The RTL and the
+model gave the interface's result in every case. Rows E1 to E3 list the
+findings, which are about the tests and the documents. The netlist edit, its
+routing and its sign-off were not part of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - E1
+     - medium
+     - The only nonzero count in the patched cases is the one search end
+       record of ``saturation`` (one user, no dump, ``rpt_ready`` high).
+       Three wrong counters pass all twelve runs: one with no clear in the
+       idle state, one cleared only on the way to the dump or pass 0 (a user
+       with no segment then keeps the last count), and one that counts in
+       every pass. The bench also runs on the ECO's netlist, so it would pass
+       an edit that lost the clear or the pass 0 condition.
+     - The patched ``saturation`` case gets a second section with the dump,
+       a clipped value that pass 1 writes back, the search end record held
+       in the finish state by ``rpt_ready``, and a search with no segment
+       right after the clipped one. Each wrong counter fails it.
+     - bench run +test=saturation of the ECO's bench
+   * - E2
+     - low
+     - No input at the ports reaches a count near 256: one matched path
+       clips two hypotheses, and a bound from sampled code windows allows at
+       most 42. Bit 8 of ``clip_count`` never toggles in the bench, and an
+       8-bit counter, which gives 0 for 256, passes every run.
+     - A unit bench of the patched cancel unit clips 256, 255, 1 and no
+       hypotheses, with and without the dump. It fails on an 8-bit counter.
+     - ``make eco-unit`` (in CI)
+   * - E3
+     - low
+     - The specification pointed to integration notes that did not yet
+       mention release 1.3, and the test plan's ``saturation`` row did not
+       give the count. ``ID`` is the same in 1.2 and 1.3, so a count of 0
+       does not tell firmware which release it runs on.
+     - The integration notes and the test plan now give the field and the
+       count. ``ID`` stays as it is, because the change must not alter any
+       register, so firmware learns the release from the chip's revision,
+       and a release 1.2 block always sends 0 in this field.
+     - this document set

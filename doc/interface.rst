@@ -270,7 +270,9 @@ end record with a path count of 0. For the others:
    and hypothesis, and T(d) is tail entry d + 128 for d from -128 to +127. A
    hypothesis with *h* - *p* outside that range keeps its value. The pass then
    finds the next peak on the new values, and step 3 repeats.
-4. A search end record gives the number of paths sent (0 to 8).
+4. A search end record gives the number of paths sent (0 to 8) and the
+   number of the user's hypotheses whose profile value was 2^24 - 1 when
+   pass 0 read it (0 to 256).
 
 The search of a window ends before any segment of the next window is
 correlated. Segments that arrive meanwhile wait in the sample buffers, and a
@@ -319,7 +321,8 @@ A record is 48 bits. Fields that a type does not use are 0.
    * - 1
      - search end
      - user; slots = segments accumulated (0 to 64); index = number of paths
-       (0 to 8)
+       (0 to 8); power = clipped hypotheses (0 to 256), 0 for a user with no
+       accepted segment
    * - 2
      - profile
      - user; slots = segments accumulated; delay = hypothesis; power = profile
@@ -331,6 +334,14 @@ A record is 48 bits. Fields that a type does not use are 0.
      - overrun
      - power = segments dropped since the previous overrun record (saturates
        at 2^24 - 1)
+
+A clipped profile hides the true power of its strongest path, and the
+cancellation then subtracts too little next to it, so the search can report
+the hypotheses beside a clipped run as extra paths. Firmware reads the
+clipped count in the search end record to tell this case apart: with a count
+above 0, the path records next to the clipped run may belong to one path, and
+``NC_SLOTS`` can be lowered for the next windows. Release 1.2 and earlier
+leave this field 0.
 
 Order. Records of one window come in this order: for each accepted segment a
 correlation done record for each active user, in user order, then for each

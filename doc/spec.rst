@@ -391,6 +391,16 @@ Pass 1 reads the sum copy and writes the other copy, and later passes
 alternate between the two. The dump and pass 0 only read, so the sum is first
 overwritten by pass 2.
 
+Pass 0 also counts the hypotheses whose value is 2^24 - 1, and the search end
+record carries that count in its power field. In pass 0 the tail term is zero,
+so the value compared in cycle 6 is the profile value itself. The counter
+(``clip_count``, 9 bits, since all 256 hypotheses can be counted) is cleared
+in the idle state, so a user with no accepted segment, which goes from idle
+straight to its search end record, reports 0. A core reset clears it with the
+rest of the unit. Release 1.3 adds the counter by an ECO on release 1.2's
+routed database (see the integration notes), and release 1.2 sends 0 in this
+field.
+
 The tail memory ``u_tail`` holds the code-and-pulse power tail for offsets
 -128 to +127 half-chips as unsigned 0.16 values, loaded by firmware. The tail
 at offset d is at address d + 128. A hypothesis whose offset from the peak is
@@ -1011,6 +1021,12 @@ In ``shift`` both clocks run at 25 MHz, ``scan_en`` opens the clock gates
 through its test enable, and ``test_mode`` lets the resets through the
 synchronizers. The macros are outside the chains, and their BIST pins are
 tied off.
+
+An ECO keeps every chain of the release it starts from and puts its new
+flops, in a row, into the chain of their region, right after the released
+flop of the same clock gate that lies nearest to them. That chain grows by
+their number. Release 1.3's nine ``clip_count`` flops make chain 6 540 flops
+long, against 530 or 531 for the other chains on ``clk``.
 
 Verification
 ------------

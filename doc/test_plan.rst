@@ -114,7 +114,9 @@ Runs
        ``DROPPED``.
    * - ``saturation``
      - One user, ``NC_SLOTS`` = 33, 33 full-scale slots with -1 sent as -128.
-     - The profile saturates at 2^24 - 1 and the clamp gives exactly 508.
+     - The profile saturates at 2^24 - 1 and the clamp gives exactly 508. In
+       release 1.3 the search end record counts 2 clipped hypotheses, and a
+       second section tests the count (see `Release 1.3: the clipped count`_).
    * - ``r13_no_users``
      - Sixteen slots with no user enabled, then one user, then two. The
        users' 38,400-chip frames wrap inside the segments that are searched.
@@ -443,6 +445,43 @@ proof and takes about 20 s. With ``--fault`` it checks a change that does
 show instead (``path_stop`` compared in every cycle, lane 4 read one cycle
 after its take, the ``IDLE`` term of ``correlation_end`` with its state and
 queue tests held at 1), and each of the three fails with a counterexample.
+
+Release 1.3: the clipped count
+------------------------------
+
+Release 1.3 is an ECO on release 1.2's database, so the bench, the cases and
+the model of 1.2 stay as they are, and the change to each is a patch in
+``eco/`` that ``make eco-src`` applies to a copy in ``build/eco/src``. The
+ECO's sign-off (``signoff/mps_eco1.toml``) runs the patched bench on the
+patched RTL and on both netlists. ``make eco-cases`` checks that the patched
+model writes the patched cases, and ``eco/cases.patch`` is generated from the
+patched model by ``make eco-cases-patch``.
+
+Only ``saturation`` changes among the twelve runs. Its first section is as
+before, and its search end record now carries a clipped count of 2
+(hypotheses 120 and 121). A second section follows a core reset. User 1 runs
+with the dump, and tail entry 129 is set to 0, so that hypothesis 121 stays
+at 2^24 - 1 through pass 1 and is written back. ``rpt_ready`` goes low after
+26 records, so the engine stalls with both sample buffers full and the next
+window's only slot is dropped. The clipped search's end record (count 2)
+then waits in the finish state while ``rpt_ready`` is low, and the search of
+the empty window right after it must send 0. The bench's segment table holds
+72 segments in the patched copy, against 48 before. The run takes 667,657
+cycles, against 380,510.
+
+Each of three wrong counters passes the other eleven runs and fails this one:
+one with no clear in the idle state and one cleared only on the way to the
+dump or pass 0 give 2 for the empty window, and one that counts in every
+pass gives 3 for the clipped window. They were run as hand-made copies of
+the patched RTL in Verilator, and they are not kept.
+
+No input at the ports clips more than a few hypotheses, so the unit bench
+``eco/tests/cancel_clip_tb.sv`` (``make eco-unit``, Icarus, in CI) drives the
+patched cancel unit alone with 256, 255, 1 and no clipped hypotheses, each
+with and without the dump, and then a search with no segment after 256
+clipped ones. It prints ``CANCEL CLIP PASS``. On the copy with an 8-bit
+counter in ``tests/cases/eco/clip_count_8bit.patch`` it must print
+``CANCEL CLIP FAIL`` (256 clipped give 0), and CI checks that it does.
 
 Runtimes
 --------

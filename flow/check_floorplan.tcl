@@ -4,6 +4,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set input $::env(CHECK_INPUT)
 set groups [expr {[info exists ::env(CHECK_GROUPS)] ? $::env(CHECK_GROUPS) : "outline macros keepouts pins grid chains slices"}]
+# An ECO puts its new flops into one chain, which grows by their number (CHECK_CHAIN_ADDED).
+set chain_added [expr {[info exists ::env(CHECK_CHAIN_ADDED)] ? $::env(CHECK_CHAIN_ADDED) : 0}]
 
 if {![file exists $input]} {
   puts "FAIL input $input does not exist"
@@ -554,10 +556,10 @@ if {"chains" in $groups} {
   }
   set clk_lengths [lmap chain {0 1 2 3 4 5 6 7} {dict get $lengths $chain}]
   set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
-  if {$spread <= 1} {
-    pass chains "clk chains balanced within $spread flop"
+  if {$spread <= 1 + $chain_added} {
+    pass chains "clk chains balanced within $spread flops ($chain_added added by an ECO)"
   } else {
-    fail chains "clk chains differ by $spread flops"
+    fail chains "clk chains differ by $spread flops ($chain_added added by an ECO)"
   }
   set off_chain 0
   foreach inst [$block getInsts] {

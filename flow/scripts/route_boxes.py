@@ -9,6 +9,12 @@ odb.read_db(database, os.path.join(build_dir, "6_final.odb"))
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 trunk_prefixes = ("clk_trunk_", "ring_clk_trunk_", "clk_pad_")
+
+# Cells that an ECO added, listed by flow/scripts/eco_edit.tcl, are enlarged and drawn on top
+marked = set()
+if os.environ.get("MPS_ECO_CELLS"):
+    with open(os.environ["MPS_ECO_CELLS"]) as listing:
+        marked = {line.split()[1] for line in listing if line.startswith(("added ", "repair "))}
 lines = ["# Routed outlines written by flow/scripts/route_boxes.py: kind, corners in um"]
 
 
@@ -31,6 +37,15 @@ for inst in block.getInsts():
         outline("sliced", inst.getBBox())
     else:
         outline("cell", inst.getBBox())
+
+if marked:
+    found = 0
+    for inst in block.getInsts():
+        if inst.getName() in marked:
+            outline("eco", inst.getBBox(), 5.0)
+            found += 1
+    if found != len(marked):
+        raise SystemExit("route_boxes: %d of %d ECO cells found" % (found, len(marked)))
 
 # Supply straps
 straps = 0

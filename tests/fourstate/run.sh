@@ -1,5 +1,6 @@
 #!/bin/sh
-# Four-state simulation of the RTL in Icarus; extra arguments go to vvp (e.g. +fault=valid_x)
+# Four-state simulation of the RTL in Icarus; extra arguments go to vvp (e.g. +fault=valid_x), and
+# DESIGN_JSON names another design description, such as the ECO's patched copy
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,7 +9,8 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 cd "$root"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c "import json; print(\" \".join(json.load(open(\"$design\"))[\"files\"]))")
 
 # The testbench comes first, so its timescale also covers the RTL
 iverilog -g2012 -DFUNCTIONAL -o "$build/fourstate.vvp" -s mps_fourstate_tb \
