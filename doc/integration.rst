@@ -13,12 +13,15 @@ specified in *Saltpeter-MPS interface*, and the design with its budgets in
 Views
 -----
 
-The views come from run 12, a clean rebuild of every stage from the checkout
-at commit ``c8b35a8`` (release 1.2), whose whole sign-off run gave
-``SIGNOFF PASS mps: 28 passed``. Every table in these notes is written from those
-views, the flow's final clock report and its scan chain listing by
-``flow/integration_tables.py``. The script fails when it cannot read a figure,
-and also when a figure breaks its budget (see `Findings`_).
+The views of release 1.3 come from run 15, one ``make signoff`` in a clean
+clone of commit ``COMMIT15``. That run rebuilt release 1.2's database (run 12's
+layout) and signed it off, then built the ECO of release 1.3 on it and
+signed that off too (``SIGNOFF PASS`` for both). The views are in
+``build/eco/flow/views``, and those of release 1.2 in ``build/flow/views``.
+Every table in these notes is written from the ECO's views, its final clock
+report and its scan chain listing by ``flow/integration_tables.py``
+(``make eco-integration-tables``). The script fails when it cannot read a
+figure, and also when a figure breaks its budget (see `Findings`_).
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +61,39 @@ an ideal edge at the pin. The models carry no OCV derate and no clock
 uncertainty. Setup and hold are single values, and each clock-to-output delay
 is a table over the load on the pin. The clock pins carry the tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one field at the ports. The search end record now
+carries in its power field (bits 23:0) the number of the user's hypotheses
+whose profile value was 2^24 - 1 when pass 0 read it, from 0 to 256, and 0
+for a user with no accepted segment (*Saltpeter-MPS interface*, section
+Report records). Release 1.2 always sends 0 there. A count above 0 tells
+firmware that the strongest path clipped, so the path records next to the
+clipped run may belong to that one path, and that ``NC_SLOTS`` can be
+lowered for the next windows. Every other record keeps its content and its
+order, and no register changes. ``ID`` reads the same in both releases, so
+firmware must learn the release from the chip's revision.
+
+The change was made as an ECO on release 1.2's routed database. Every cell
+of 1.2 keeps its place and the clock tree is unchanged, so the outline, the
+pins, the supply straps and the routing rules below stay as they were. The
+ECO adds CELLS15 cells next to the cancel unit and the report queue and
+removes 72 of 1.2's, which the change left without a load.
+
+The nine new registers are scan flops on the cancel unit's gated clock. They
+sit in chain 6, right after ``u_cancel.dump_hypothesis[6]``, so chain 6 is
+540 flops long against 531 in 1.2, and the chain listing of 1.3
+(``build/eco/flow/scan_chains.txt``) replaces 1.2's. Scan patterns for 1.3
+must come from 1.3's netlist and listing.
+
+The port figures of the timing models move by at most 0.02 ns against 1.2,
+each within its budget. The latest clock to output of the report port at the
+slow corner goes from 4.759 to 4.776 ns (at most 7.140 ns), and the
+setup of ``rpt_ready`` from 0.321 to 0.331 ns (at most 2.300 ns). The
+register mean of ``clk`` moves by 0.003 ns at the slow corner, because the
+new flops join the tree.
 
 Outline and pins
 ----------------

@@ -190,3 +190,8 @@ eco-unit: $(ECO_SRC)/design.json
 	patch -d $(ECO_DIR)/fault -p1 --batch --fuzz=0 < tests/cases/eco/clip_count_8bit.patch > /dev/null
 	! eco/tests/run_cancel_clip.sh $(ECO_DIR)/fault/rtl > $(ECO_DIR)/unit_8bit.log 2>&1 \
 	  || { echo "the unit bench passed an 8-bit counter"; exit 1; }
+
+# The kit's extra DRC rules on the ECO's GDS, on their own cores
+.PHONY: eco-drc-extra
+eco-drc-extra: eco-gds
+	$(SIGNOFF) run signoff/mps_drc_extra.toml --only drc -D build=build/eco/flow --out $(CI_OUT)/eco_drc_extra -j $(THREADS)

@@ -606,6 +606,16 @@ if {[corner_slack max slow] < $setup_margin} {
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 hold_untouched 0
 
+# Hold at the release's worst endpoint
+# The release flow's hold repair stopped at u_prof1.u_macro/A_WEN (RSZ-0064), which signed off with
+# +0.080 ns at the fast corner, the least hold margin in the block. The new clock sinks and the
+# rerouted wires move clock arrivals by a fraction of a picosecond, enough to take that pin below
+# its release figure, so it gets the delay cell that the release could not give it. The path has
+# 6.7 ns of setup slack at the slow corner.
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_prof1.u_macro/A_WEN] \
+  -buffer_name ${prefix}hold_a_wen -net_name ${prefix}hold_a_wen_net
+dict set touched_nets ${prefix}hold_a_wen_net [$block findNet ${prefix}hold_a_wen_net]
+
 # Repair cells: placed beside their nets, with every other cell locked
 set repair_cells {}
 set resized_cells {}
