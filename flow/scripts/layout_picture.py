@@ -11,7 +11,6 @@ colours = {
     "strap": 0xd9c36a,
     "trunk": 0x008a3e,
     "pin": 0xc00000,
-    "eco": 0xd0008c,
 }
 
 layout = pya.Layout()

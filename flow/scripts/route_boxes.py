@@ -10,7 +10,8 @@ block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 trunk_prefixes = ("clk_trunk_", "ring_clk_trunk_", "clk_pad_")
 
-# Cells that an ECO added, listed by flow/scripts/eco_edit.tcl, are enlarged and drawn on top
+# Cells that an ECO added, listed by flow/scripts/eco_edit.tcl, are enlarged and drawn in the pins'
+# colour, because the picture script's kinds are an input of the placement stage
 marked = set()
 if os.environ.get("MPS_ECO_CELLS"):
     with open(os.environ["MPS_ECO_CELLS"]) as listing:
@@ -42,7 +43,7 @@ if marked:
     found = 0
     for inst in block.getInsts():
         if inst.getName() in marked:
-            outline("eco", inst.getBBox(), 5.0)
+            outline("pin", inst.getBBox(), 5.0)
             found += 1
     if found != len(marked):
         raise SystemExit("route_boxes: %d of %d ECO cells found" % (found, len(marked)))
