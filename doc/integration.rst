@@ -13,8 +13,8 @@ specified in *Saltpeter-MPS interface*, and the design with its budgets in
 Views
 -----
 
-The views of release 1.3 come from run 15, one ``make signoff`` in a clean
-clone of commit ``COMMIT15``. That run rebuilt release 1.2's database (run 12's
+The views of release 1.3 come from run 16, one ``make signoff`` in a clean
+clone of commit ``51190e3``. That run rebuilt release 1.2's database (run 12's
 layout) and signed it off, then built the ECO of release 1.3 on it and
 signed that off too (``SIGNOFF PASS`` for both). The views are in
 ``build/eco/flow/views``, and those of release 1.2 in ``build/flow/views``.
@@ -79,8 +79,9 @@ firmware must learn the release from the chip's revision.
 The change was made as an ECO on release 1.2's routed database. Every cell
 of 1.2 keeps its place and the clock tree is unchanged, so the outline, the
 pins, the supply straps and the routing rules below stay as they were. The
-ECO adds CELLS15 cells next to the cancel unit and the report queue and
-removes 72 of 1.2's, which the change left without a load.
+ECO adds 141 cells, all next to the cancel unit and the report queue but one
+delay cell at the write enable of ``u_prof1``, and removes 72 of 1.2's,
+which the change left without a load.
 
 The nine new registers are scan flops on the cancel unit's gated clock. They
 sit in chain 6, right after ``u_cancel.dump_hypothesis[6]``, so chain 6 is
@@ -362,8 +363,9 @@ Scan
 The flow stitches nine chains by location, each within one clock domain,
 with the flops behind one clock gate in a row. Release 1.2 ordered the flops
 so: chains 0 to 7 hold the same flops as 1.1's in a different order, chain 8
-is unchanged, and ports and lengths are the same. Patterns come from the
-release's own netlist. In
+is unchanged, and ports and lengths are the same. Release 1.3 keeps 1.2's
+chains and adds its nine new flops to chain 6 (see `Release 1.3`_). Patterns
+come from the release's own netlist and chain listing. In
 scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
 ``scan_en`` opens the clock gates, and ``test_mode`` takes ``rst_n`` and
 ``ring_rst_n`` straight to the registers, so the tester holds both resets high
@@ -377,26 +379,27 @@ while it shifts. The scan ports have half the shift period (20 ns) each way.
    :start-after: .. part scan
    :end-before: .. end scan
 
-The scan shift simulation (``tests/scan/run.sh``) on the netlist of run 12
-gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the nine
-chains. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
+The scan shift simulation (``tests/scan/run.sh``) on the ECO's netlist of
+run 16 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
+nine chains, as it did on release 1.2's netlist in runs 12 and 16. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
 SRAM arrays are tested only by functional access over the ring and the ports.
 
 Power
 -----
 
 In the testbench's sustained workload (four users, standard slots, full
-windows and ``rpt_ready`` high), run 12 gives 11.54 mW for one copy at the
-typical corner (1.20 V, 25 C), of which 4.29 mW is in the clock network,
-4.98 mW in the registers, 1.44 mW in the other logic and 0.83 mW in the
-SRAMs. The six copies draw six times that, 69.3 mW. Release 1.0 drew
+windows and ``rpt_ready`` high), release 1.3 in run 16 gives 11.55 mW for one
+copy at the typical corner (1.20 V, 25 C), of which 4.30 mW is in the clock
+network, 4.98 mW in the registers, 1.44 mW in the other logic and 0.83 mW in
+the SRAMs. The six copies draw six times that, 69.3 mW. Release 1.2 drew
+11.54 mW (run 12). Release 1.0 drew
 31.27 mW for one copy (15.65 mW in the clock network). Most registers sit
 behind clock gates that open only when the register loads, so the power
 follows the traffic: with no chips arriving the code generators, the
 sample and report data registers and the SRAM read registers see no clock.
 
-With an ideal supply at every TopMetal1 strap, the static drop in the same
-workload is 1.26 mV (0.105%) on ``VDD``
+With an ideal supply at every TopMetal1 strap, the static drop of release
+1.3 in the same workload is 1.26 mV (0.105%) on ``VDD``
 and 1.09 mV (0.091%) on ``VSS``, against
 the block's limit of 3% per rail. The chip's own drop down to the straps adds
 to these figures, so the chip grid must hold its drop at every strap of every
@@ -424,5 +427,10 @@ These points were not checked, or rest on an estimate:
 * Six copies on one ring, and the reset sequence across them, were not
   simulated together. The testbench drives one copy.
 * The kit's extra DRC rules are left out of the sign-off, as at every release
-  above 10,000 cells. ``make drc-extra`` runs them alone, and the README gives
-  their result on the GDS of run 09 (release 1.1) and run 12 (release 1.2).
+  above 10,000 cells. ``make drc-extra`` and ``make eco-drc-extra`` run them
+  alone, and the README gives their result on the GDS of run 09 (release
+  1.1), run 12 (release 1.2) and release 1.3.
+* The ECO's edit stage estimates timing from global-route parasitics that
+  only the nets it touched carry, so its hold repair on those nets rested on
+  an estimate. The sign-off's extracted timing of the whole block judged the
+  result.

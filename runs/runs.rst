@@ -153,3 +153,38 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 597,016 cells
+   * - 15 CI on a clean clone of the first ECO commit (``db7d8bc``)
+     - CI PASS (934 s); ``make signoff`` stopped by hand in release 1.2's
+       detailed route, when the delay cell at ``A_WEN`` was added
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - ECO development builds 1 to 4 on run 12's database
+     - ECO route, GDS, views, whole sign-off of the ECO (build 4: all items
+       but ``record``)
+     - +0.333 (extracted, propagated clocks)
+     - 0.00
+     - +0.084 (fast; build 3 +0.080)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 598,104 cells
+   * - 16 releases 1.2 and 1.3 from a clean clone of one commit, both
+       sign-offs
+     - GDS, views, SIGNOFF PASS for 1.2 and for the ECO
+     - +0.333 (extracted, propagated clocks)
+     - 0.00
+     - +0.084 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 598,104 cells
+   * - 17 release run of the ECO on run 16's database
+     - SIGNOFF PASS (release), 31 passed
+     - +0.333 (extracted, propagated clocks)
+     - 0.00
+     - +0.084 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 598,104 cells

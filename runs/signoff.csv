@@ -17,3 +17,21 @@ mps,synth_cells,39275
 mps,timed_endpoints,19507
 mps,user_cycles_ratio,1
 mps,wire_length_um,2.16812e+06
+mps_eco1,bench_lanes,8
+mps_eco1,bench_pass_cycles,263
+mps_eco1,bench_user_cycles,8320
+mps_eco1,bench_window_cycles,33284
+mps_eco1,cell_area_um2,598104
+mps_eco1,core_area_um2,2.269e+06
+mps_eco1,die_area_um2,2.30939e+06
+mps_eco1,excepted_endpoints,1562
+mps_eco1,exceptions,10
+mps_eco1,hold_slack_ns,0.084129
+mps_eco1,max_delays_ns,73.02
+mps_eco1,period_ns,8.68
+mps_eco1,power_mw,11.5479
+mps_eco1,setup_slack_ns,0.332518
+mps_eco1,synth_cells,39511
+mps_eco1,timed_endpoints,19561
+mps_eco1,user_cycles_ratio,1
+mps_eco1,wire_length_um,2.18299e+06

@@ -8,105 +8,166 @@ slots, and finds up to eight paths per user by cancel-and-search. Paths leave
 on a 48-bit valid/ready report port, and firmware reaches the registers and
 the cancellation tail over a 25 MHz configuration ring. It is hardened as one
 flat IHP SG13G2 block at 115.2 MHz with seven SRAM macros and 8 correlator
-lanes, and the receiver ASIC carries six copies.
+lanes, and the receiver ASIC carries six copies. Release 1.3 adds to each
+search end record the number of hypotheses whose profile clipped, made as an
+ECO on release 1.2's routed database.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of run 12 (`make reports`): sample buffers and profile
+The routed block of release 1.3 from run 16 (`make eco-reports`), with the
+ECO's cells in red and drawn larger than they are: sample buffers and profile
 memories in grey along the south and north edges, the tail memory at the east
 end, the TopMetal1 supply straps in yellow, the hand-placed clock trunks in
 green, the lane slices in orange on the west of the band and the cancel
-pipeline's slices near the north row.
+pipeline's slices near the north row. The ECO's logic sits between those
+slices and the report queue, and its one cell at the south edge is the delay
+cell at the write enable of the profile memory `u_prof1`.
 
 ## Targets and results
 
-Figures come from run 12, one `make signoff` in a clean clone of commit
-`c8b35a8` (release 1.2; SIGNOFF PASS, own checks passed). Each row names its
-source; the record is `runs/12_release_1_2.rst`. Run 09 (release 1.1,
-`runs/09_release_1_1.rst`) and run 06 (release 1.0) are beside it.
+Figures come from run 16, one `make signoff THREADS=8` in a clean clone of
+commit `51190e3`, which rebuilt release 1.2 and signed it off, then built
+release 1.3's ECO on that database and signed it off (both SIGNOFF PASS,
+own checks passed). Each row names its source; the record is
+`runs/15_release_1_3.rst`. Release 1.2 (run 12, `runs/12_release_1_2.rst`)
+and release 1.1 (run 09, `runs/09_release_1_1.rst`) are beside it; release
+1.0's figures are in `runs/06_clean_rebuild.rst`.
 
-| Target | Required | Release 1.2, run 12 | Release 1.1, run 09 | Release 1.0, run 06 |
+| Target | Required | Release 1.3, run 16 | Release 1.2, run 12 | Release 1.1, run 09 |
 |---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.276, +14.16 | +0.253, +13.41 |
-| Hold, slow / typical / fast | slack >= 0 | +0.304 / +0.166 / +0.080 ns | +0.252 / +0.151 / +0.055 | +0.207 / +0.128 / +0.083 |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.276, +14.16 |
+| Hold, slow / typical / fast | slack >= 0 | +0.304 / +0.166 / +0.084 ns | +0.304 / +0.166 / +0.080 ns | +0.252 / +0.151 / +0.055 |
+| Hold at `u_prof1.u_macro/A_WEN`, fast | no less than 1.2's +0.080 ns | +0.288 ns (delay cell added by the ECO) | +0.080 ns (the worst endpoint) | |
 | Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same | same |
 | Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same | same |
 | Cancel pass | at most 264 cycles | 263 | same | same |
-| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | same | same |
-| Power in the workload, typical corner | at most 20.0 mW (goal since 1.1) | 11.54 mW | 11.58 mW | 31.27 mW |
-| Clock network power | at most 6.0 mW (goal since 1.1) | 4.29 mW | 4.31 mW | 15.65 mW |
-| Placed cells | about 31,000 | 37,499 (30,237 at synthesis without its buffers) | 38,283 | 37,816 |
-| Hold repair cells | (part of the above) | 640 (`make hold-cells`) | 1,439 | 850 |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists (patched bench and cases) | 12 of 12 | 12 of 12 |
+| Clipped count in the search end record | as the interface | 2 in `saturation`, 0 and 2 in its second section, on the RTL and both netlists; 256 in the cancel unit's bench | field 0 | field 0 |
+| Power in the workload, typical corner | at most 20.0 mW | 11.55 mW | 11.54 mW | 11.58 mW |
+| Clock network power | at most 6.0 mW | 4.30 mW | 4.29 mW | 4.31 mW |
+| Placed cells | about 31,000 | 37,568 (30,309 logic cells) | 37,499 (30,235 logic cells) | 38,283 |
+| ECO: released cells moved, cells added | 0, at most 238 (twice the change's 119 cells) | 0 moved, 141 added (72 removed, 0 resized, 563 nets rerouted) | | |
 | Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same | same |
 | Starting utilization, aspect | 53%, 1.6:1 | 52.8% of the frozen core, 1.600 | same | same |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.357 ns, 0.439 ns (clock report) | 2.341, 0.414 | 2.032, 0.419 |
-| SRAM clock lead | up to about 0.3 ns | 0.110 to 0.299 ns (clock report) | 0.127 to 0.286 | 0.217 to 0.327 |
-| Static IR drop | 3% per rail | 0.105% VDD, 0.091% VSS (fed at every TopMetal1 strap) | 0.098%, 0.087% | 0.080%, 0.073% |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.357 ns, 0.437 ns (clock report) | 2.357 ns, 0.439 ns | 2.341, 0.414 |
+| SRAM clock lead | up to about 0.3 ns | 0.111 to 0.300 ns (clock report) | 0.110 to 0.299 ns | 0.127 to 0.286 |
+| Static IR drop | 3% per rail | 0.105% VDD, 0.091% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.098%, 0.087% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | PASS, 0 markers (runs/12) | PASS, 0 markers (runs/09) | timed out, no result |
+| Kit's extra DRC rules (`make drc-extra`, `make eco-drc-extra`) | clean | running on the same layout, no verdict yet (runs/15) | PASS, 0 markers | PASS, 0 markers |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same |
-| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | same | same |
+| Scan chains on `clk` | balanced, within one flop | 530 or 531 flops, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (patched RTL) | 29 of 30, 17 of 20 | same |
 
 ## Closed and open
 
-Release 1.2 is **signed off**: run 12 rebuilt it from a clean checkout of
-`c8b35a8` in one `make signoff` (60 minutes at 8 threads) and gave
-`SIGNOFF PASS mps: 28 passed`, with both power goals met, and the project's
-own checks (scan shift simulation, four-state simulation, floorplan and scan
-targets, insertion delay and skew, slice check after placement and after
-routing) passed on the same database. The release run on that database
-(runs/13, `signoff run signoff/mps.toml --release`) gave
-`SIGNOFF PASS mps: 30 passed`, with `lock` and `record` passing too.
-The kit's extra DRC rules, which the whole run leaves out as at every
-release above 10,000 cells, were run apart by the command of
-`make drc-extra THREADS=4` on the GDS of both signed-off releases and gave
-`PASS drc 3 of 3 items passed` with 0 markers in every part: on run 12's
-GDS (1.2) in 10,626 s, on run 09's (1.1) in 10,112 s, the latch-up rules
-(LU.c, LU.c1) taking most of it (`runs/12_release_1_2.rst` and
-`runs/09_release_1_1.rst`, sections The kit's extra DRC rules). Release
-1.0's attempt ran on one core and stopped at its time-out.
+Release 1.3 is **signed off**: run 16 rebuilt release 1.2 from a clean
+checkout of `51190e3` and built the ECO on it in one `make signoff`
+(119 minutes at 8 threads). It gave `SIGNOFF PASS mps` for 1.2 and
+`SIGNOFF PASS mps_eco1` for the ECO (`29 passed`), with both power goals
+and the ECO's own goals met (`cells_moved` 0, `cells_added` 141 of at
+most 238), and the project's own checks passed on both databases: scan
+shift through every chain, four-state simulation, floorplan and scan
+targets, insertion delay and skew over every sink, the slice check, and on
+the ECO the cancel unit's bench. The release run on the ECO's database
+(run 17, `signoff run signoff/mps_eco1.toml --release`) gave
+`SIGNOFF PASS mps_eco1: 31 passed`, with `lock` and `record` passing too.
+The kit's extra DRC rules on the ECO's layout were still running when this
+was written (see the table).
 
-Release 1.1 (run 09, commit `472397d`, release run 10) and release 1.0
-(run 06, commit `3f048d6`, release run 07) were signed off the same way and
-stay buildable from their tags.
+Release 1.2 (run 12, commit `c8b35a8`, release run 13), release 1.1 (run
+09, commit `472397d`, release run 10) and release 1.0 (run 06, commit
+`3f048d6`, release run 07) were signed off the same way and stay buildable
+from their tags.
 
 Closed: the specification (`doc/spec.rst`), the interface
-(`doc/interface.rst`, unchanged by 1.1 and 1.2), the review table
-(`doc/design_review.rst`, R1 to R17 and the clock gating review G1 to G13),
-the bit-exact model, the RTL with 26 clock gates, the bench (12 runs, 100%
-line and branch coverage with four listed exclusions, unchanged since 1.0 and
-locked), constraints for `func` and `shift`, the flow to GDS and hand-off
-views, the integration notes (`doc/integration.rst`), and the project's own
-checks, each seen to fail once on a bad input.
+(`doc/interface.rst`, changed by 1.3 in the search end record only), the
+review table (`doc/design_review.rst`, R1 to R17, the clock gating review G1
+to G13 and the clipped count review E1 to E3), the bit-exact model, the RTL
+with 26 clock gates, the bench (12 runs, 100% line and branch coverage with
+four listed exclusions, locked; 1.3's bench, cases and model are patches in
+`eco/`), constraints for `func` and `shift`, the flow to GDS and hand-off
+views, the ECO stages (`flow/eco.mk`), the integration notes
+(`doc/integration.rst`), and the project's own checks, each seen to fail
+once on a bad input.
 
 Open and weak points:
-- Placed cells are 37,499 against about 31,000. The 31,000 is what synthesis
-  gives at 8 lanes, the smallest lane count the plan allows, and the layout
-  stages add the rest (specification, section Size; cell table in
+- Placed cells are 37,568 in release 1.3 against about 31,000. The 31,000 is what
+  synthesis gives at 8 lanes, the smallest lane count the plan allows, and
+  the layout stages add the rest (specification, section Size; cell table in
   `runs/12/cell_table.rst`): 3,899 electrical repair buffers, 1,586 clock
-  tree cells, 871 tie cells, 640 hold repair cells and 149 port buffers.
-  Release 1.2 took the hold repair cells from 1,439 to 640. The electrical
-  repair buffers are now the largest part: 3,030 of them keep the kit's
-  fanout limit of 8, and 832 sit in the tree of `scan_en` alone, which
-  reaches every scan flop and clock gate (`make repair-buffers` on run 12's
-  database, `runs/12/repair_buffers.rst`). Nothing was tried on them.
-- Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
+  tree cells, 871 tie cells, 640 hold repair cells and 149 port buffers in
+  1.2. The electrical repair buffers are the largest part: 3,030 of them
+  keep the kit's fanout limit of 8, and 832 sit in the tree of `scan_en`
+  alone, which reaches every scan flop and clock gate (`make repair-buffers`
+  on run 12's database, `runs/12/repair_buffers.rst`). Nothing was tried on
+  them.
+- Mutants 29 of 30 and 17 of 20 in both releases, above both bars. Of the four survivors, two
   (90, 93) are proven to change no output by unit proofs that finish
   (`tests/formal`, in CI), which the tool does not see. Two (10, 102) end a
   `NOT_READY` window one ring cycle earlier or later than the design, which
   the interface allows, so no test at the ports may tell them apart. They are
   listed in `doc/test_plan.rst`, section Mutants.
+- The ECO's chain 6 is nine flops longer than the others, so the spec's
+  balance within one flop holds only for the chains as 1.2 stitched them
+  (specification, section Scan and test); a tester's shift takes 540 cycles
+  instead of 531.
+- The ECO's own timing estimate, in its edit stage, has global-route
+  parasitics only on the nets that it touched, so its figures there are not
+  a guide; the hold repair on the touched nets rested on it, and only the
+  sign-off's extracted timing judged the result.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
-  the chip's own drop comes on top. In run 12 its worst point on `VDD`
-  (1.26 mV) lies near the middle of the block, at (967.7, 601.0) um.
-- The worst hold endpoint, `u_prof1.u_macro/A_WEN` (+0.080 ns at the fast
-  corner), is one that the flow's hold repair at global route could not
-  mend within its setup margin (`runs/12_release_1_2.rst`); it passes at
-  sign-off, with less margin than the repair aims for.
+  the chip's own drop comes on top.
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
+
+## Release 1.3
+
+Release 1.3 adds the clipped count to the search end record: its power field
+(bits 23:0, always 0 before) now gives the number of the user's hypotheses
+whose profile value was 2^24 - 1 when pass 0 read it, 0 to 256. Nothing else
+at the ports or in the registers changes (*Saltpeter-MPS interface*,
+section Report records; `doc/integration.rst`, section Release 1.3).
+
+It is an ECO, made the way a block owner changes a block that chip
+integration already holds. `rtl/`, `tb/`, `tests/cases/`, `model/` and the
+flow stages of 1.2 stay as they are, so `make` still rebuilds 1.2's
+database. The changes to the RTL, the model (with a second section of the
+`saturation` case), the bench and the cases are patches in `eco/`, which
+`make eco-src` applies to a copy in `build/eco/src`. `flow/eco.mk`
+synthesizes the patched RTL with 1.2's settings, and two scripted stages
+work on 1.2's routed database: `flow/scripts/eco_edit.tcl` takes over the
+logic that changed (found by `flow/scripts/eco_diff.py`, which simulates
+both netlists and lets z3 prove every net it reuses), places it with every
+released cell locked, stitches the nine new flops into chain 6, routes the
+touched nets globally and repairs hold on them only;
+`flow/scripts/eco_route.tcl` routes them in detail. The ECO's sign-off
+(`signoff/mps_eco1.toml`) holds the locked limits, the power goals, a
+`[frozen]` table against 1.2's database (ports, pins, pin order, outline,
+placement and clock tree kept, except the nine new flops and the 72 cells
+that the change left without a load) and its own goals on cells moved and
+added.
+
+Against release 1.2 (run 12): the ECO adds 141 cells (the change's
+119, 19 buffers that keep the fanout limit, and three hold delay cells, one of
+them at `u_prof1.u_macro/A_WEN`) and removes 72. No released cell moves or
+changes size, and 563 nets are routed again. Placed cells go from 37,499 to
+37,568 and the wire length from 2.168 to 2.183 m (+0.7%). Setup at the slow
+corner stays at +0.333 ns. Hold at the fast corner goes from +0.080 to
++0.084 ns: `A_WEN`, the worst endpoint of 1.2, goes from +0.080 to +0.288 ns
+with its delay cell, and the worst endpoint of 1.3 is a scan input at
++0.084 ns, as in 1.2. Power rises by 0.005 mW to 11.55 mW. The register mean
+of `clk` is 2 ps later, and the timing models' port figures move by at most
+0.02 ns, each within its budget. Chain 6 grows by the nine new flops to 540.
+The cycle, coverage and mutant figures are unchanged.
+
+To rebuild both releases, clone the repository into an empty folder, check
+out `v1.3` and run `make signoff THREADS=8`. It rebuilds release 1.2,
+signs it off, and then builds and signs off the ECO on that database; the
+views of 1.2 appear in `build/flow/views` and those of 1.3 in
+`build/eco/flow/views`. Checking out `v1.2` instead gives release 1.2
+alone. @@TAGNOTE@@
 
 ## Release 1.2
 
@@ -193,36 +254,51 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
 Verilog, SymbiYosys, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (about 10 minutes at 8
-threads on a clean clone):
+The test command, which CI runs through `.ci/run` (about 16 minutes at 8
+threads on a clean clone; 934 s in run 15):
 
     make ci
 
 It runs the model's self-test and checks that `model/gen_cases.py` still
 writes the committed `tests/cases`, then `signoff run signoff/mps.toml --only
-lock,design,bench,coverage,mutants`, the four-state simulation
+lock,design,bench,coverage,mutants`, the ECO's patches (`make eco-cases`,
+which also checks that the patched model writes the patched cases), the same
+sign-off groups on the ECO's patched bench (`signoff/mps_eco1.toml`), the
+cancel unit's bench of the ECO (`make eco-unit`), the four-state simulation
 (`tests/fourstate`), the unit proofs (`tests/formal`), the flow through
 detailed placement, `signoff run --early` on the placed database, and the
-floorplan check. The SDC check, the power table, the unit proofs and the
-floorplan check are each also run once on a bad input and must fail there.
+floorplan check. The SDC check, the power table, the unit proofs, the
+floorplan check, the patch step (a patch with stale context) and the cancel
+unit's bench (an 8-bit counter) are each also run once on a bad input and
+must fail there.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, every
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
 with `--record`, the power breakdown of its power report
-(`build/flow/reports/power_table.rst`), and the project's own checks
-(60 minutes at 8 threads in run 12).
+(`build/flow/reports/power_table.rst`), and the project's own checks, all
+for release 1.2; then `make eco-signoff` builds the ECO of release 1.3 on
+that database and runs its whole sign-off with `--record` and its own checks
+(119 minutes at 8 threads in run 16, after CI had built release 1.2 up to
+placement; the ECO's part took 47 minutes).
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make reports` (cell table, worst
 endpoints, congestion summary, layout picture), `make check-floorplan`,
 `make clock-report`, `make slice-check`, `make drc-extra` (the kit's extra
 DRC rules, which the whole run leaves out, on THREADS cores), `make activity`
 (each register group's load fraction in the workload, from an RTL simulation),
-`make power-table` and `make integration-tables RUN=...`. A stage reruns when the content of its
+`make power-table` and `make integration-tables RUN=...`. For the ECO:
+`make eco-src`, `make eco-synth`, `make eco-route`, `make eco-gds`,
+`make eco-views`, `make eco-reports` (the picture with the ECO's cells),
+`make eco-own-checks`, `make eco-unit`, `make eco-drc-extra`,
+`make eco-cases-patch` (writes `eco/cases.patch` from the patched model) and
+`make eco-integration-tables RUN=...`. A stage reruns when the content of its
 inputs changes. `build/` holds every result and is never committed.
 
 ## Hand-off views
 
-`make views` writes into `build/flow/views`:
+`make views` writes release 1.2's views into `build/flow/views`, and
+`make eco-views` release 1.3's into `build/eco/flow/views`, with the same
+files:
 
 | File | Content |
 |---|---|
@@ -248,7 +324,8 @@ it outside the folder.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench inputs and expected records, and bad inputs of the checks |
 | `tests/fourstate/`, `tests/scan/`, `tests/formal/`, `tests/views/` | the project's own checks |
-| `flow/` | ORFS synthesis settings, SDC, Tcl stages, floorplan check, report generators |
+| `eco/` | release 1.3's patches to the RTL, model, bench and cases, and the cancel unit's bench |
+| `flow/` | ORFS synthesis settings, SDC, Tcl stages, the ECO's stages (`eco.mk`), floorplan check, report generators |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, review table, test plan, integration notes |
 | `runs/` | run table, records and report excerpts |
