@@ -167,7 +167,9 @@ out `v1.3` and run `make signoff THREADS=8`. It rebuilds release 1.2,
 signs it off, and then builds and signs off the ECO on that database; the
 views of 1.2 appear in `build/flow/views` and those of 1.3 in
 `build/eco/flow/views`. Checking out `v1.2` instead gives release 1.2
-alone. @@TAGNOTE@@
+alone. Release 1.3 is the annotated tag `v1.3`. Run 16 built commit
+`51190e3`, and the commits up to the tag change only documents, run records
+and `runs/signoff.csv`.
 
 ## Release 1.2
 
