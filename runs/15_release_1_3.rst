@@ -301,6 +301,15 @@ pointing at run 16's copies::
 ``lock`` passed (2 of 2) and ``record`` passed (20 of 20 figures within 2%
 of run 16's), in 1,701 s.
 
+Run 18
+------
+
+We cloned the tag ``v1.3`` into an empty folder and ran ``.ci/run`` with an
+empty ``HOME``, as the README says: ``CI PASS`` in 966 s. The whole
+``make signoff`` was not repeated from the tag, because the session's time
+ran out; the tag's code is run 16's commit ``51190e3``, and the commits up to
+the tag change only documents, run records and ``runs/signoff.csv``.
+
 Views and port timing
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -336,5 +345,6 @@ What was not run or not checked
   patched netlist and by ``rtl`` against the patched RTL, both passed.
 * The chain balance within one flop holds for 1.2's chains only; chain 6 is
   nine flops longer (``CHECK_CHAIN_ADDED=9`` in the ECO's floorplan check).
-* A clone of the tag that follows the README once more was not run in full
-  (see the README, section Release 1.3).
+* A clone of the tag that follows the README once more ran the test command
+  only (run 18); its ``make signoff`` was not repeated, since run 16 built
+  the same code from commit ``51190e3``.

@@ -188,3 +188,11 @@ the stage was not reached.
      - 0
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 598,104 cells
+   * - 18 CI on a clean clone of the tag ``v1.3``
+     - CI PASS (966 s); make signoff not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -116,6 +116,13 @@ Open and weak points:
   parasitics only on the nets that it touched, so its figures there are not
   a guide; the hold repair on the touched nets rested on it, and only the
   sign-off's extracted timing judged the result.
+- The kit's extra DRC rules on release 1.3's layout (`make eco-drc-extra`'s
+  command, on development build 4's GDS, whose DEF is run 16's byte for
+  byte) had no verdict when this was written: one part of nine was still
+  running (`runs/15_release_1_3.rst`).
+- Run 18 cloned the tag `v1.3` into an empty folder and ran `.ci/run`
+  with an empty home folder: `CI PASS` in 966 s. Its `make signoff` was
+  not repeated from the tag; run 16 built the same code from `51190e3`.
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top.
 - The views have not been tried in a chip-level route or timing run, and
