@@ -146,7 +146,7 @@ ci-model:
 	python3 -m model.selftest
 	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
-	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco
+	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit
 	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
 	python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels.tsv $(B)/power_table_case.rst
 	! python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels_unknown_stage.tsv \
@@ -154,11 +154,9 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
-	$(MAKE) --no-print-directory eco-cases
 	! $(MAKE) --no-print-directory eco-src ECO_DIR=$(abspath build/eco_stale) ECO_PATCHES=tests/cases/eco/stale_context.patch \
 	  > $(B)/eco_stale.log 2>&1 || { echo "a patch with stale context was applied"; exit 1; }
-	$(SIGNOFF) run signoff/mps_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_eco_function -j $(THREADS)
-	$(MAKE) --no-print-directory eco-unit
+	$(MAKE) --no-print-directory unit-cancel
 	tests/fourstate/run.sh
 	tests/formal/run.sh
 	! tests/formal/run.sh --fault > $(B)/formal_fault.log 2>&1 || { echo "a unit proof passed its fault task"; exit 1; }
@@ -171,15 +169,13 @@ ci-flow: place
 
 # Sign-off
 # Rebuilds every result that the configuration reads, runs the whole sign-off
-# and then the project's own checks, for release 1.2 and then for the ECO of
-# release 1.3 on its database. A miss stands in signoff/pending.
+# and then the project's own checks. A miss stands in signoff/pending.
 .PHONY: signoff own-checks
 signoff: gds views reports
 	status=0; \
 	$(SIGNOFF) run signoff/mps.toml --record --out $(CI_OUT)/full -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Each check runs even when an earlier one fails, and the target fails if any did.
@@ -187,7 +183,20 @@ OWN_CHECKS := "tests/scan/run.sh $(B)/6_final.odb" \
   "tests/fourstate/run.sh" \
   "$(MAKE) --no-print-directory check-floorplan CHECK_INPUT=$(B)/6_final.odb" \
   "$(MAKE) --no-print-directory clock-report" \
-  "$(MAKE) --no-print-directory slice-check"
+  "$(MAKE) --no-print-directory slice-check" \
+  "$(MAKE) --no-print-directory unit-cancel"
+
+# Unit bench of the cancel unit: the clipped-hypothesis count up to all 256 hypotheses, which no
+# input at the ports can reach. It must fail on a copy whose counter is one bit short.
+UNIT_RTL ?= rtl
+UNIT_BUILD ?= $(abspath build/unit)
+.PHONY: unit-cancel
+unit-cancel:
+	UNIT_BUILD=$(UNIT_BUILD) tests/unit/run_cancel_clip.sh $(UNIT_RTL)
+	rm -rf $(UNIT_BUILD)/fault && mkdir -p $(UNIT_BUILD)/fault && cp -r $(UNIT_RTL) $(UNIT_BUILD)/fault/rtl
+	patch -d $(UNIT_BUILD)/fault -p1 --batch --fuzz=0 < tests/cases/unit/clip_count_8bit.patch > /dev/null
+	! UNIT_BUILD=$(UNIT_BUILD)/fault_run tests/unit/run_cancel_clip.sh $(UNIT_BUILD)/fault/rtl > $(UNIT_BUILD)/unit_8bit.log 2>&1 \
+	  || { echo "the unit bench passed an 8-bit counter"; exit 1; }
 
 # The kit's extra DRC rules, which the whole run leaves out, on their own cores
 .PHONY: drc-extra

@@ -332,9 +332,9 @@ routing and its sign-off were not part of this review.
        clips two hypotheses, and a bound from sampled code windows allows at
        most 42. Bit 8 of ``clip_count`` never toggles in the bench, and an
        8-bit counter, which gives 0 for 256, passes every run.
-     - A unit bench of the patched cancel unit clips 256, 255, 1 and no
+     - A unit bench of the cancel unit clips 256, 255, 1 and no
        hypotheses, with and without the dump. It fails on an 8-bit counter.
-     - ``make eco-unit`` (in CI)
+     - ``make unit-cancel`` (in CI; ``make eco-unit`` in release 1.3)
    * - E3
      - low
      - The specification pointed to integration notes that did not yet

@@ -449,13 +449,12 @@ queue tests held at 1), and each of the three fails with a counterexample.
 Release 1.3: the clipped count
 ------------------------------
 
-Release 1.3 is an ECO on release 1.2's database, so the bench, the cases and
-the model of 1.2 stay as they are, and the change to each is a patch in
-``eco/`` that ``make eco-src`` applies to a copy in ``build/eco/src``. The
-ECO's sign-off (``signoff/mps_eco1.toml``) runs the patched bench on the
-patched RTL and on both netlists. ``make eco-cases`` checks that the patched
-model writes the patched cases, and ``eco/cases.patch`` is generated from the
-patched model by ``make eco-cases-patch``.
+Release 1.3 was an ECO on release 1.2's database, with its changes to the
+RTL, the model, the bench and the cases kept as patches beside 1.2's sources
+(tag ``v1.3``). From release 1.4 on they are part of ``rtl/``, ``model/``,
+``tb/`` and ``tests/cases/``: the bench's segment table holds 72 segments, and
+``saturation`` is the case that the patched model wrote. ``make ci-model``
+checks that the model writes every case exactly.
 
 Only ``saturation`` changes among the twelve runs. Its first section is as
 before, and its search end record now carries a clipped count of 2
@@ -466,21 +465,21 @@ at 2^24 - 1 through pass 1 and is written back. ``rpt_ready`` goes low after
 window's only slot is dropped. The clipped search's end record (count 2)
 then waits in the finish state while ``rpt_ready`` is low, and the search of
 the empty window right after it must send 0. The bench's segment table holds
-72 segments in the patched copy, against 48 before. The run takes 667,657
-cycles, against 380,510.
+72 segments, against 48 in release 1.2. The run takes 667,657 cycles, against
+380,510 in release 1.2.
 
 Each of three wrong counters passes the other eleven runs and fails this one:
 one with no clear in the idle state and one cleared only on the way to the
 dump or pass 0 give 2 for the empty window, and one that counts in every
 pass gives 3 for the clipped window. They were run as hand-made copies of
-the patched RTL in Verilator, and they are not kept.
+release 1.3's patched RTL in Verilator, and they are not kept.
 
 No input at the ports clips more than a few hypotheses, so the unit bench
-``eco/tests/cancel_clip_tb.sv`` (``make eco-unit``, Icarus, in CI) drives the
-patched cancel unit alone with 256, 255, 1 and no clipped hypotheses, each
+``tests/unit/cancel_clip_tb.sv`` (``make unit-cancel``, Icarus, in CI and in
+the own checks of ``make signoff``) drives the cancel unit alone with 256, 255, 1 and no clipped hypotheses, each
 with and without the dump, and then a search with no segment after 256
 clipped ones. It prints ``CANCEL CLIP PASS``. On the copy with an 8-bit
-counter in ``tests/cases/eco/clip_count_8bit.patch`` it must print
+counter in ``tests/cases/unit/clip_count_8bit.patch`` it must print
 ``CANCEL CLIP FAIL`` (256 clipped give 0), and CI checks that it does.
 
 Runtimes

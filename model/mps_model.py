@@ -417,4 +417,5 @@ class Model:
             paths = search(profile, self.tail, window.threshold)
             for n, (delay, power) in enumerate(paths):
                 records.append((record(PATH, user, count, n, delay, power), 0))
-            records.append((record(SEARCH_END, user, count, len(paths)), 0))
+            clipped = int(np.count_nonzero(profile == PROFILE_MAX))
+            records.append((record(SEARCH_END, user, count, len(paths), 0, clipped), 0))

@@ -4,7 +4,7 @@
 module mps_tb;
 
   localparam int MaxSlots = 256;
-  localparam int MaxSegments = 48;
+  localparam int MaxSegments = 72;
   localparam int SegmentChips = 384;
   localparam int MaxRecords = 8192;
   localparam int MaxScript = 2048;

@@ -1,4 +1,4 @@
-# Functional ECO, first stage: the patched logic into release 1.2's routed database
+# Functional ECO, first stage: the patched logic into the released routed database
 source [file dirname [info script]]/setup.tcl
 set released_dir $::env(MPS_RELEASED)
 set patched_netlist $::env(MPS_PATCHED_NETLIST)
@@ -606,15 +606,20 @@ if {[corner_slack max slow] < $setup_margin} {
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 hold_untouched 0
 
-# Hold at the release's worst endpoint
-# The release flow's hold repair stopped at u_prof1.u_macro/A_WEN (RSZ-0064), which signed off with
-# +0.080 ns at the fast corner, the least hold margin in the block. The new clock sinks and the
-# rerouted wires move clock arrivals by a fraction of a picosecond, enough to take that pin below
-# its release figure, so it gets the delay cell that the release could not give it. The path has
-# 6.7 ns of setup slack at the slow corner.
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_prof1.u_macro/A_WEN] \
-  -buffer_name ${prefix}hold_a_wen -net_name ${prefix}hold_a_wen_net
-dict set touched_nets ${prefix}hold_a_wen_net [$block findNet ${prefix}hold_a_wen_net]
+# Delay cells on named pins
+# MPS_ECO_HOLD_PINS names load pins that get a delay cell after the repair. Release 1.3 gave one to
+# u_prof1.u_macro/A_WEN, where the release flow's hold repair had stopped (RSZ-0064) at +0.080 ns at
+# the fast corner: the new clock sinks and rerouted wires of that ECO moved clock arrivals by a
+# fraction of a picosecond, enough to take the pin below its release figure.
+set hold_pins [expr {[info exists ::env(MPS_ECO_HOLD_PINS)] ? $::env(MPS_ECO_HOLD_PINS) : ""}]
+set hold_index 0
+foreach pin $hold_pins {
+  set name ${prefix}hold_$hold_index
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+    -buffer_name $name -net_name ${name}_net
+  dict set touched_nets ${name}_net [$block findNet ${name}_net]
+  incr hold_index
+}
 
 # Repair cells: placed beside their nets, with every other cell locked
 set repair_cells {}

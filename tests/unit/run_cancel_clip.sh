@@ -1,7 +1,7 @@
 #!/bin/sh
-# Unit bench of the patched cancel unit in Icarus: run_cancel_clip.sh [RTL_DIR], from the repository root
-rtl=${1:-build/eco/src/rtl}
-build=build/eco/unit
+# Unit bench of the cancel unit in Icarus: run_cancel_clip.sh [RTL_DIR], from the repository root
+rtl=${1:-rtl}
+build=${UNIT_BUILD:-build/unit}
 bench=$(dirname "$0")/cancel_clip_tb.sv
 
 fail() {

@@ -8,9 +8,12 @@ slots, and finds up to eight paths per user by cancel-and-search. Paths leave
 on a 48-bit valid/ready report port, and firmware reaches the registers and
 the cancellation tail over a 25 MHz configuration ring. It is hardened as one
 flat IHP SG13G2 block at 115.2 MHz with seven SRAM macros and 8 correlator
-lanes, and the receiver ASIC carries six copies. Release 1.3 adds to each
+lanes, and the receiver ASIC carries six copies. Release 1.3 added to each
 search end record the number of hypotheses whose profile clipped, made as an
-ECO on release 1.2's routed database.
+ECO on release 1.2's routed database. On main that change is now part of the
+sources (`rtl/`, `model/`, `tb/`, `tests/cases/`), and the next all-layer
+base, release 1.4 with spare cells, is being built from them; the figures
+below are still release 1.3's.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -85,8 +88,8 @@ Closed: the specification (`doc/spec.rst`), the interface
 review table (`doc/design_review.rst`, R1 to R17, the clock gating review G1
 to G13 and the clipped count review E1 to E3), the bit-exact model, the RTL
 with 26 clock gates, the bench (12 runs, 100% line and branch coverage with
-four listed exclusions, locked; 1.3's bench, cases and model are patches in
-`eco/`), constraints for `func` and `shift`, the flow to GDS and hand-off
+four listed exclusions, locked; 1.3's bench, cases and model changes are
+part of the sources on main), constraints for `func` and `shift`, the flow to GDS and hand-off
 views, the ECO stages (`flow/eco.mk`), the integration notes
 (`doc/integration.rst`), and the project's own checks, each seen to fail
 once on a bad input.
@@ -169,8 +172,11 @@ of `clk` is 2 ps later, and the timing models' port figures move by at most
 0.02 ns, each within its budget. Chain 6 grows by the nine new flops to 540.
 The cycle, coverage and mutant figures are unchanged.
 
-To rebuild both releases, clone the repository into an empty folder, check
-out `v1.3` and run `make signoff THREADS=8`. It rebuilds release 1.2,
+On main, the change is part of the sources: `rtl/` equals the patched copy
+that 1.3's flow synthesized, and the patches, `signoff/mps_eco1.toml` and the
+ECO's release-specific targets have left main. Release 1.3 is rebuilt from
+its tag only. To rebuild both releases, clone the repository into an empty
+folder, check out `v1.3` and run `make signoff THREADS=8`. It rebuilds release 1.2,
 signs it off, and then builds and signs off the ECO on that database; the
 views of 1.2 appear in `build/flow/views` and those of 1.3 in
 `build/eco/flow/views`. Checking out `v1.2` instead gives release 1.2
@@ -260,8 +266,9 @@ measurements gave the same power as run 06 (31.27 mW).
 Tools the project needs, all used where the machine installs them:
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
-Verilog, SymbiYosys, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+Verilog, SymbiYosys, KLayout, z3 (the ECO's netlist difference,
+`flow/scripts/eco_diff.py`, proves with it), Python 3 with NumPy, and the
+IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run` (about 16 minutes at 8
 threads on a clean clone; 934 s in run 15):
@@ -270,10 +277,8 @@ threads on a clean clone; 934 s in run 15):
 
 It runs the model's self-test and checks that `model/gen_cases.py` still
 writes the committed `tests/cases`, then `signoff run signoff/mps.toml --only
-lock,design,bench,coverage,mutants`, the ECO's patches (`make eco-cases`,
-which also checks that the patched model writes the patched cases), the same
-sign-off groups on the ECO's patched bench (`signoff/mps_eco1.toml`), the
-cancel unit's bench of the ECO (`make eco-unit`), the four-state simulation
+lock,design,bench,coverage,mutants`, the ECO's patch step on a patch with
+stale context, the cancel unit's bench (`make unit-cancel`), the four-state simulation
 (`tests/fourstate`), the unit proofs (`tests/formal`), the flow through
 detailed placement, `signoff run --early` on the placed database, and the
 floorplan check. The SDC check, the power table, the unit proofs, the
@@ -285,10 +290,10 @@ must fail there.
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
 with `--record`, the power breakdown of its power report
 (`build/flow/reports/power_table.rst`), and the project's own checks, all
-for release 1.2; then `make eco-signoff` builds the ECO of release 1.3 on
-that database and runs its whole sign-off with `--record` and its own checks
-(119 minutes at 8 threads in run 16, after CI had built release 1.2 up to
-placement; the ECO's part took 47 minutes).
+(the cancel unit's bench among them). At `v1.3`, `make signoff` also built
+and signed off the ECO of release 1.3 (119 minutes at 8 threads in run 16,
+after CI had built release 1.2 up to placement; the ECO's part took 47
+minutes).
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make reports` (cell table, worst
 endpoints, congestion summary, layout picture), `make check-floorplan`,
@@ -296,11 +301,12 @@ endpoints, congestion summary, layout picture), `make check-floorplan`,
 DRC rules, which the whole run leaves out, on THREADS cores), `make activity`
 (each register group's load fraction in the workload, from an RTL simulation),
 `make power-table` and `make integration-tables RUN=...`. For the ECO:
-`make eco-src`, `make eco-synth`, `make eco-route`, `make eco-gds`,
-`make eco-views`, `make eco-reports` (the picture with the ECO's cells),
-`make eco-own-checks`, `make eco-unit`, `make eco-drc-extra`,
-`make eco-cases-patch` (writes `eco/cases.patch` from the patched model) and
-`make eco-integration-tables RUN=...`. A stage reruns when the content of its
+`make eco-src` (applies the patches in `eco/`, none on main, to a copy),
+`make eco-synth`, `make eco-route`, `make eco-gds`, `make eco-views`,
+`make eco-reports`, `make eco-own-checks`, `make eco-signoff
+ECO_CONFIG=...`, `make eco-drc-extra`, `make eco-cases-patch` and
+`make eco-integration-tables RUN=...`; they work on main's own routed
+database in `build/flow`. A stage reruns when the content of its
 inputs changes. `build/` holds every result and is never committed.
 
 ## Hand-off views
@@ -332,8 +338,7 @@ it outside the folder.
 | `tb/` | top-level bench `mps_tb` |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench inputs and expected records, and bad inputs of the checks |
-| `tests/fourstate/`, `tests/scan/`, `tests/formal/`, `tests/views/` | the project's own checks |
-| `eco/` | release 1.3's patches to the RTL, model, bench and cases, and the cancel unit's bench |
+| `tests/fourstate/`, `tests/scan/`, `tests/formal/`, `tests/views/`, `tests/unit/` | the project's own checks |
 | `flow/` | ORFS synthesis settings, SDC, Tcl stages, the ECO's stages (`eco.mk`), floorplan check, report generators |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, review table, test plan, integration notes |
