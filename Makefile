@@ -29,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2"
 
-.PHONY: all synth floorplan scan pdn place_global slice scan_stitch place_detail place check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn place_global slice scan_stitch spares place_detail place check-floorplan clean FORCE
 all: place
 
 # Content stamps
@@ -101,7 +101,14 @@ $(B)/scan_stitch.stamp: $(SCRIPTS)/scan_stitch.tcl $(COMMON) $(B)/3_2_slice.odb 
 $(B)/3_3_scan_stitch.odb: $(B)/scan_stitch.stamp
 	$(call openroad_stage,scan_stitch.tcl)
 
-$(B)/place_detail.stamp: $(SCRIPTS)/place_detail.tcl $(SCRIPTS)/layout_picture.py $(COMMON) $(B)/3_3_scan_stitch.odb FORCE
+# Spare cells on a grid, out of the scan chains, before legal placement
+$(B)/spares.stamp: $(SCRIPTS)/spares.tcl flow/slices.tcl $(SCRIPTS)/setup.tcl $(B)/3_3_scan_stitch.odb FORCE
+	$(stamp)
+
+$(B)/3_3_spares.odb: $(B)/spares.stamp
+	$(call openroad_stage,spares.tcl)
+
+$(B)/place_detail.stamp: $(SCRIPTS)/place_detail.tcl $(SCRIPTS)/layout_picture.py $(COMMON) $(B)/3_3_spares.odb FORCE
 	$(stamp)
 
 $(B)/3_4_place_detail.odb: $(B)/place_detail.stamp
@@ -112,6 +119,7 @@ $(B)/3_4_place_detail.odb: $(B)/place_detail.stamp
 place_global: $(B)/3_1_place_global.odb
 slice: $(B)/3_2_slice.odb
 scan_stitch: $(B)/3_3_scan_stitch.odb
+spares: $(B)/3_3_spares.odb
 place_detail: $(B)/3_4_place_detail.odb
 place: place_detail
 

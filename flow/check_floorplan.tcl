@@ -3,7 +3,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set input $::env(CHECK_INPUT)
-set groups [expr {[info exists ::env(CHECK_GROUPS)] ? $::env(CHECK_GROUPS) : "outline macros keepouts pins grid chains slices"}]
+set groups [expr {[info exists ::env(CHECK_GROUPS)] ? $::env(CHECK_GROUPS) : "outline macros keepouts pins grid chains slices spares"}]
 # An ECO puts its new flops into one chain, which grows by their number (CHECK_CHAIN_ADDED).
 set chain_added [expr {[info exists ::env(CHECK_CHAIN_ADDED)] ? $::env(CHECK_CHAIN_ADDED) : 0}]
 
@@ -448,8 +448,9 @@ if {"chains" in $groups} {
     }
     return ""
   }
+  # Spare flops stay out of the chains.
   proc is_scan_flop {inst} {
-    return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
   }
   proc first_stage {inst} {
     set domain [clock_root [$inst findITerm CLK]]
@@ -605,6 +606,134 @@ if {"slices" in $groups} {
     fail slices [format "%d of %d sliced registers moved more than one row, up to %.2f um" $beyond $count $worst]
   } else {
     pass slices [format "%d sliced registers within one row of their slots, the largest move %.2f um" $count $worst]
+  }
+}
+
+# Spare cells (specification, section Spare cells)
+# Every spare cell is fixed in place and kept from repair (a flop once the tree has reached it),
+# its inputs tied within its group by tie cells of at most 8 loads (a flop's clock on a leaf of the
+# tree), its outputs open, and it stays clear of the macros' halos, the slice arrays and the pin
+# channels. Spare flops have their scan enable tied low and drive nothing, so no chain runs
+# through them.
+if {"spares" in $groups} {
+  set east_channel 40.0
+  set spare_fanout 8
+  set core_x0 [um [$core xMin]]
+  set core_x1 [um [$core xMax]]
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] "a macro halo"]
+  }
+  lappend keepouts [list $core_x0 [um [$core yMin]] [expr {$core_x0 + $west_channel}] [um [$core yMax]] "the west pin channel"]
+  lappend keepouts [list [expr {$core_x1 - $east_channel}] [um [$core yMin]] $core_x1 [um [$core yMax]] "the east pin channel"]
+  set slice_box [dict create]
+  foreach inst [$block getInsts] {
+    if {[odb::dbIntProperty_find $inst slice_x] eq "NULL"} continue
+    set group [expr {[string match u_lane_array.* [$inst getName]] ? "lanes" : "cancel"}]
+    set box [$inst getBBox]
+    set new [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[dict exists $slice_box $group]} {
+      lassign [dict get $slice_box $group] a0 b0 a1 b1
+      lassign $new x0 y0 x1 y1
+      set new [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+    }
+    dict set slice_box $group $new
+  }
+  dict for {group box} $slice_box {
+    lappend keepouts [list {*}$box "the $group slice array"]
+  }
+
+  set problems {}
+  set cells 0
+  set flops 0
+  set spare_groups [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr cells
+    set master [[$inst getMaster] getName]
+    regexp {^spare_(g[0-9]+)_} $name -> group
+    dict incr spare_groups $group
+    set is_flop [regexp {^sg13g2_s?df} $master]
+    set is_tie [string match sg13g2_tie* $master]
+    if {$is_flop} {
+      incr flops
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "$name is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    foreach keepout $keepouts {
+      lassign $keepout a0 b0 a1 b1 what
+      if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+        lappend problems "$name lies in $what"
+      }
+    }
+    set clock_leaf 0
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      set pin [$mterm getName]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$is_tie} {
+          set loads 0
+          foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            incr loads
+            if {![string match spare_${group}_* [[$other getInst] getName]]} {
+              lappend problems "$name drives [[$other getInst] getName], outside its group"
+            }
+          }
+          if {$loads == 0 || $loads > $spare_fanout} {
+            lappend problems "$name drives $loads pins"
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend problems "$name/$pin is not open"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend problems "$name/$pin is not connected"
+        continue
+      }
+      if {$is_flop && $pin eq "CLK"} {
+        if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+          lappend problems "$name/CLK is on [$net getName], not on the clk tree"
+        }
+        if {[$net getBTerms] eq {}} {
+          set clock_leaf 1
+        }
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+          set driver_master [[[$other getInst] getMaster] getName]
+        }
+      }
+      set wanted [expr {$is_flop && $pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      if {$driver eq "" || $driver_master ne $wanted || ![string match spare_${group}_* $driver]} {
+        lappend problems "$name/$pin is not tied by its group's $wanted"
+      }
+    }
+    set kept [$inst isDoNotTouch]
+    if {!$kept && !($is_flop && !$clock_leaf)} {
+      lappend problems "$name is not kept from repair"
+    }
+  }
+  if {$cells == 0} {
+    fail spares "no spare cell"
+  } elseif {$problems ne {}} {
+    fail spares "[llength $problems] problems in $cells spare cells: [join [lrange $problems 0 4] {; }]"
+  } else {
+    pass spares "$cells spare cells in [dict size $spare_groups] groups, $flops flops: fixed, kept, tied within their groups, outputs open, clear of halos, slices and pin channels"
   }
 }
 

@@ -578,6 +578,19 @@ dict for {name figures} $measured {
 note "clock tree built after [elapsed] s"
 global_connect
 
+# Spare flops: on a leaf of the tree, and kept from here on like the spare gates
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || $net eq $clock_net} {
+    error "spare flop [$inst getName] is not on a leaf of the clk tree"
+  }
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+note "spare flops on leaves of the tree: $spare_flops"
+
 # Timing repair at both corners, with port budgets against the built tree
 constrain_built_tree
 estimate_parasitics -placement

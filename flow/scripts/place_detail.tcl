@@ -1,6 +1,6 @@
 # Legal placement, checks and timing at the slow corner
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/3_3_scan_stitch.odb
+read_db $build_dir/3_3_spares.odb
 source [file dirname [info script]]/timing.tcl
 
 set report $build_dir/reports/3_4_place_detail.rpt

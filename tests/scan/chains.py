@@ -87,7 +87,9 @@ def main():
             outputs.update(read_outputs(handle.read()))
     with open(netlist_file) as handle:
         instances, aliases, drivers = read_netlist(handle.read(), outputs)
-    scan_flops = {i for i, (master, _) in instances.items() if master.startswith("sg13g2_sdf")}
+    # Spare flops stay out of the chains (specification, section Spare cells).
+    scan_flops = {i for i, (master, _) in instances.items()
+                  if master.startswith("sg13g2_sdf") and not i.startswith("spare_")}
     errors = []
     lengths = []
     visited = {}
