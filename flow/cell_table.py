@@ -7,7 +7,7 @@ CLASSES = [
     "flip-flops and latches", "clock gates", "logic", "inverters", "tie cells", "antenna cells",
     "buffers: synthesis", "buffers: electrical repair", "buffers: timing repair",
     "buffers: hold repair", "buffers: port buffers", "buffers: SRAM output buffers",
-    "buffers: clock tree",
+    "buffers: clock tree", "spare cells",
 ]
 OTHER = ["SRAM macros", "fill (not placed cells)"]
 
@@ -35,12 +35,16 @@ print("   * - Class")
 for stage in STAGES:
     print(f"     - {stage.replace('_', ' ').capitalize()}")
 print("     - Area at route (um2)")
-rows = CLASSES + ["placed cells"] + OTHER
+rows = CLASSES + ["placed cells", "placed cells without spare cells"] + OTHER
 for name in rows:
     if name == "placed cells":
         values = [sum(counts[stage, c] for c in CLASSES) for stage in STAGES]
         area = sum(areas["route", c] for c in CLASSES)
         label = "**placed cells**"
+    elif name == "placed cells without spare cells":
+        values = [sum(counts[stage, c] for c in CLASSES if c != "spare cells") for stage in STAGES]
+        area = sum(areas["route", c] for c in CLASSES if c != "spare cells")
+        label = name
     else:
         values = [counts[stage, name] for stage in STAGES]
         area = areas["route", name]

@@ -37,6 +37,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set class "SRAM macros"
+  } elseif {[string match spare_* $name]} {
+    set class "spare cells"
   } elseif {[regexp {^sg13g2_(fill|decap)} $cell]} {
     set class "fill (not placed cells)"
   } elseif {[regexp {^sg13g2_s?df|^sg13g2_dl[hl]} $cell]} {

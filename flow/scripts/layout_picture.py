@@ -10,6 +10,7 @@ colours = {
     "macro": 0x707070,
     "strap": 0xd9c36a,
     "trunk": 0x008a3e,
+    "spare": 0xa000c0,
     "pin": 0xc00000,
 }
 

@@ -1,5 +1,5 @@
-# Outlines of the routed block for its picture: macros, sliced registers, other cells, the
-# TopMetal1 supply straps and the hand-placed clock trunks with their wires
+# Outlines of the routed block for its picture: macros, sliced registers, other cells, the spare
+# groups, the TopMetal1 supply straps and the hand-placed clock trunks with their wires
 import os
 import odb
 
@@ -38,6 +38,24 @@ for inst in block.getInsts():
         outline("sliced", inst.getBBox())
     else:
         outline("cell", inst.getBBox())
+
+# Spare groups, each as the box around its cells, enlarged so that it shows at the picture's scale
+groups = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if not name.startswith("spare_"):
+        continue
+    group = name.split("_")[1]
+    box = inst.getBBox()
+    x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    if group in groups:
+        a0, b0, a1, b1 = groups[group]
+        x0, y0, x1, y1 = min(x0, a0), min(y0, b0), max(x1, a1), max(y1, b1)
+    groups[group] = (x0, y0, x1, y1)
+for x0, y0, x1, y1 in groups.values():
+    outline("spare", odb.Rect(x0, y0, x1, y1), 6.0)
+if not groups:
+    raise SystemExit("route_boxes: no spare group found")
 
 if marked:
     found = 0
