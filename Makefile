@@ -156,6 +156,9 @@ ci-model:
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
 	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit
 	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
+	python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/base.lef
+	! python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/moved_pin.lef > $(B)/compare_lef_wrong.log 2>&1 \
+	  || { echo "LEF comparison passed a moved pin"; exit 1; }
 	python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels.tsv $(B)/power_table_case.rst
 	! python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels_unknown_stage.tsv \
 	  $(B)/power_table_wrong.rst > $(B)/power_table_wrong.log 2>&1 || { echo "power table passed a missing stage"; exit 1; }
@@ -174,6 +177,8 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	! $(MAKE) --no-print-directory check-floorplan CHECK_INPUT=tests/cases/floorplan/wrong_sides.def \
 	  CHECK_GROUPS="macros pins" > $(B)/check_wrong_sides.log 2>&1 || { echo "floorplan check passed a bad input"; exit 1; }
+	! $(MAKE) --no-print-directory check-floorplan CHECK_INPUT=tests/cases/floorplan/wrong_sides.def \
+	  CHECK_GROUPS="spares" > $(B)/check_no_spares.log 2>&1 || { echo "floorplan check passed a layout without spare cells"; exit 1; }
 
 # Sign-off
 # Rebuilds every result that the configuration reads, runs the whole sign-off

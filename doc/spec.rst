@@ -937,6 +937,166 @@ fails on any name that it can't match. After detailed placement and after
 routing, each sliced register must lie within one row of its slot. At L = 32
 the lane array is two tiers of 16 columns.
 
+Spare cells
+-----------
+
+From release 1.4 the block carries spare cells, so that a late fix can be
+made in the metal layers alone once chip integration has frozen the block's
+base layers. A fix then connects spare gates and flops that are already
+placed, and changes no transistor, well or contact.
+
+Likely fixes and the mix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes that this block is likely to need late are small and sit in its
+control logic: the sequencer (``u_seq``), the cancel pipeline
+(``u_cancel``), the report queue (``u_report``) and the ring node
+(``u_ring``, with the register file ``u_regs``). Three kinds are expected:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Fix
+     - Example
+     - Cells it needs
+   * - A changed compare
+     - a limit one count higher, a state tested one cycle later
+     - one to three XOR or XNOR gates, two or three NAND and NOR gates or an
+       AND-OR-invert, an inverter
+   * - An extra qualifier
+     - an enable or a ready that must also hold another condition
+     - one NAND or NOR gate or an AND-OR-invert or OR-AND-invert, an
+       inverter, or a 2:1 mux on a data bit
+   * - A sticky status bit
+     - a flag that stays set until a register read clears it
+     - one to three flops, an OR-AND-invert or a mux per flop, a buffer for
+       a long wire
+
+A group holds what one such fix needs close at hand: two 2-input NAND gates
+(``sg13g2_nand2_1``), two 2-input NOR gates (``sg13g2_nor2_1``), two
+inverters (``sg13g2_inv_1``), one AND-OR-invert (``sg13g2_a21oi_1``), one
+OR-AND-invert (``sg13g2_o21ai_1``), one XOR and one XNOR
+(``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), one 2:1 mux (``sg13g2_mux2_1``),
+one buffer (``sg13g2_buf_2``, which drives twice the wire of a x1 gate) and
+the design's scan flop (``sg13g2_sdfrbpq_1``): two flops in a group of the
+control region, one elsewhere. Every one of these cells is among those the
+synthesized design already uses. A fix that needs more takes cells from the
+neighbouring group. The group's tie cells come on top: four tie-low cells and
+one tie-high cell.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+The groups stand on a regular grid over the standard-cell area. A lattice of
+13 columns and 8 rows covers the core between the pin channels, about
+139 x 149 um. Inside the control region every lattice point holds a group;
+outside it only every other point in x and in y, so the pitch there is about
+278 x 298 um. The control region is the box around the middle 80% (in x and
+in y) of the cells of ``u_seq``, ``u_cancel``, ``u_report``, ``u_ring`` and
+``u_regs``, which the stage reads from the placed design. A lattice point
+that falls on a macro, its 10 um halo, a slice array or a pin channel (60 um
+on the west, 40 um on the east) is not in the standard-cell area and holds
+no group.
+
+A group is laid in two placement rows, within 40 um of its point, in the
+window that the globally placed cells cover least; legal placement then
+moves the logic out of its way. The stage (``flow/scripts/spares.tcl``,
+after scan stitching and before legal placement) fails if a group finds no
+free window. The spare cells are fixed in place from then on.
+
+The grid gives 36 groups, 20 of them in the control region: 468 spare
+gates and 56 spare flops, or 1.7% of the about 30,300 logic cells, and 144
+tie cells (development build of release 1.4; the release figures are in
+the README).
+
+Pitch
+~~~~~
+
+The pitch follows from the wire that a fix adds. A spare gate put into a
+path adds its own delay and a detour: from the driver out to the group and
+back to the load, up to twice the distance d from the logic to the group.
+From the kit's slow-corner Liberty, a x1 NOR gate or AND-OR-invert rises by
+about 9.2 ps per fF of load (0.205 ns for 22.4 fF), a x1 NAND gate or
+inverter by about 4.5 ps per fF, and ``sg13g2_buf_2`` by about 2.4 ps per fF.
+The platform's signal wire has 0.173 fF and 2.07 ohm per um, so the wire's
+own RC adds less than 0.03 ns up to 400 um, and the drive sets the delay:
+about 1.6 ps per um from a x1 NOR gate, 1.3 times that with the slower edge
+at the next input. A fix with one spare gate at distance d then costs about
+
+   0.15 ns + 2 d x 2.1 ps/um = 0.15 ns + 4.1 ps/um x d
+
+at the slow corner. The endpoints of the control units had these slacks at
+the slow corner in release 1.3 (run 16's database, signed-off parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Worst
+     - 5th percentile
+     - Median
+   * - Sequencer
+     - 0.88 ns
+     - 1.03 ns
+     - 4.17 ns
+   * - Cancel pipeline
+     - 0.66 ns
+     - 0.92 ns
+     - 3.76 ns
+   * - Report queue
+     - 1.15 ns
+     - 1.61 ns
+     - 2.89 ns
+   * - Ring node (``ring_clk``, 40 ns)
+     - 5.59 ns
+     - 6.04 ns
+     - 22.5 ns
+
+A fix that touches any but the tightest 5% of these paths keeps its slack
+if d stays within (0.92 - 0.15) / 4.1 ps/um, about 188 um. On a grid of
+pitch p_x x p_y the farthest point lies (p_x + p_y) / 2 from its group's
+point, and the group may sit up to 40 um further away, so
+(p_x + p_y) / 2 <= 148 um, about 150 um in each direction. Outside the
+control region, where late fixes are less likely, twice that pitch gives a
+detour of up to about 330 um, 1.5 ns with a x1 gate and about 0.9 ns when the
+spare buffer drives the far wire; there the paths of the lane array (5th
+percentile 1.02 ns) take such a fix, those of the power unit (0.54 ns) only
+with the buffer and a resized driver.
+
+Connection
+~~~~~~~~~~
+
+Every data input of a spare gate is tied low, and a spare flop's ``D``,
+``SCD`` and ``SCE`` too, from the group's own tie-low cells, at most eight
+pins a tie cell (the Liberty's fanout limit). A spare flop's ``RESET_B`` is
+tied high from the group's tie-high cell, so the flop never resets; a fix
+that needs the reset connects it to the nearest net of the core reset tree.
+Outputs are open. The gates, the tie cells and their nets are kept from
+repair (``dont_touch``), so that no repair step removes, resizes or buffers
+them; each flop is kept the same way once the clock tree has reached it.
+
+The spare flops' clock pins are on ``clk`` before the tree is built, so the
+tree builder puts them on leaves like every other register. A metal-only fix
+can neither add a buffer nor hang a ninth load on a leaf that already drives
+eight, and a flop moved onto an arbitrary leaf would move skew by a leaf's
+delay; a flop on its own leaf is clocked like its neighbours from the start.
+The cost is in the tree: 56 more sinks, counted in insertion delay, skew and
+clock power like any other. A spare flop's ``SCE`` is tied low and its
+output is open, so it is in no scan chain, and the chains stay balanced.
+
+Record
+~~~~~~
+
+``make spare-list RUN=...`` writes the list of spare cells (name, master,
+group, location) from the routed database into ``doc/spare_cells.rst``. The
+cell table counts spare cells as a class of their own and gives the placed
+cells with and without them. The layout picture marks each group in purple.
+The floorplan check (``make check-floorplan``, group ``spares``) checks that
+every spare cell is fixed, kept, tied within its group, its outputs open, and
+clear of the halos, the slice arrays and the pin channels.
+
 Clock tree
 ----------
 

@@ -141,6 +141,18 @@ integration-tables: $(foreach f,mps.lef mps_slow.lib mps_fast.lib mps_func.sdc m
 	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run that built the views"; exit 1; }
 	$(PYTHON) flow/integration_tables.py $(B) doc/integration_tables.rst --run "$(RUN)"
 
+# Outline, pins, pin shapes and pin order of the views' abstract against an earlier release's
+.PHONY: compare-lef
+compare-lef: $(VIEWS)/mps.lef
+	@test -n "$(OLD_LEF)" || { echo "compare-lef: set OLD_LEF to the earlier release's mps.lef"; exit 1; }
+	$(PYTHON) flow/compare_lef.py $(OLD_LEF) $(VIEWS)/mps.lef
+
+# Spare-cell list of the routed database; RUN names the run that built it
+.PHONY: spare-list
+spare-list: $(B)/6_final.odb
+	@test -n "$(RUN)" || { echo "spare-list: set RUN to the run that built the database"; exit 1; }
+	MPS_BUILD=$(B) SPARE_OUT=doc/spare_cells.rst SPARE_RUN="$(RUN)" $(OPENROAD) -python -exit $(SCRIPTS)/spare_list.py
+
 # Register activity in the sustained workload
 # The RTL's registers come from Yosys, their value changes from the bench's workload run in
 # Verilator with a VCD of the whole design; flow/activity/activity.py counts, for each register

@@ -675,9 +675,12 @@ if {"spares" in $groups} {
       }
     }
     set clock_leaf 0
+    if {$is_flop && [[$inst findITerm CLK] getNet] eq "NULL"} {
+      lappend problems "$name/CLK is not connected"
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
       set net [$iterm getNet]
       set pin [$mterm getName]
       if {[$mterm getIoType] eq "OUTPUT"} {

@@ -225,7 +225,8 @@ proc group_masters {flops} {
 proc input_pins {master_name} {
   set pins {}
   foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    # a flop's clock pin has the type CLOCK
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       lappend pins [$mterm getName]
     }
   }
@@ -384,6 +385,11 @@ foreach point $points {
         $iterm connect [lindex $low_nets [expr {$low_used / $tie_fanout}]]
         incr low_used
       }
+    }
+  }
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] eq $flop_master && [[$inst findITerm CLK] getNet] ne $clock_net} {
+      error "[$inst getName]/CLK is not on clk"
     }
   }
   if {$low_used != $low_pins || $high_used != $high_pins} {
