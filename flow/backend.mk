@@ -72,7 +72,12 @@ $(B)/reports/slice_check_route.txt: $(SCRIPTS)/slice_check.tcl flow/slices.tcl $
 	mv $@.log $@
 
 # The routed design is checked too once it exists.
-clock-report: $(B)/reports/clock_report_cts.txt $(if $(wildcard $(B)/6_final.odb),$(B)/reports/clock_report_final.txt)
+# Both reports are written even when the first one fails, and the target fails if either did.
+clock-report:
+	status=0; \
+	$(MAKE) --no-print-directory $(B)/reports/clock_report_cts.txt || status=1; \
+	$(if $(wildcard $(B)/6_final.odb),$(MAKE) --no-print-directory $(B)/reports/clock_report_final.txt || status=1;) \
+	exit $$status
 
 slice-check: $(B)/reports/slice_check_place.txt $(if $(wildcard $(B)/6_final.odb),$(B)/reports/slice_check_route.txt)
 

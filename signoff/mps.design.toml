@@ -29,13 +29,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the nine chains after synthesis, so the RTL ties scan_out low"
 
-# Spare cells
-
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare gates and flops for a later metal-only change have every data input tied within their group and their outputs open (specification, section Spare cells)"
-
 # Resets
 
 [[crossing]]
