@@ -154,7 +154,7 @@ ci-model:
 	python3 -m model.selftest
 	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
-	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit
+	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit --exclude=lef
 	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
 	python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/base.lef
 	! python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/moved_pin.lef > $(B)/compare_lef_wrong.log 2>&1 \
