@@ -149,6 +149,9 @@ proc eco_reconnect {name pin source} {
 set register_sources [dict create]
 source $build_dir/eco_edits.tcl
 note "edit list: [llength $added_registers] registers and [expr {[llength $added_cells] - [llength $added_registers]}] other cells added, [llength $replaced_nets] register pins reconnected"
+if {[llength $added_cells] == 0 && [llength $replaced_nets] == 0} {
+  error "the patched netlist has the released logic: there is nothing to change"
+}
 
 # Dead logic
 # A cell of the released design whose outputs drive nothing once the changed pins have moved is
@@ -354,139 +357,145 @@ note "new cells legalized, largest move [format %.1f $moved] um"
 # The new registers form one run, ordered from the released register nearest to them, and go
 # into that register's chain right after it. The scan load that it fed (the next register's SCD,
 # or the first hold cell towards it) moves to the last new register.
-proc flop_position {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set chains_file $released_dir/scan_chains.txt
-set chains {}
-set channel [open $chains_file]
-foreach line [split [read $channel] "\n"] {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  lappend chains $line
-}
-close $channel
-
-set group [dict create]
-foreach line $chains {
-  set flops [lrange $line 3 end]
-  foreach flop $flops {
-    dict set group $flop [lindex $line 0]
+# A change that adds no register leaves the chains as they are.
+if {[llength $added_registers] == 0} {
+  note "no new register: the scan chains stay as released"
+  file copy -force $released_dir/scan_chains.txt $build_dir/scan_chains.txt
+} else {
+  proc flop_position {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-}
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $added_registers {
-  lassign [flop_position $inst] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set centre_x [expr {$sum_x / [llength $added_registers]}]
-set centre_y [expr {$sum_y / [llength $added_registers]}]
 
-# The anchor shares the new registers' clock gate and is not the last of its chain.
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
+  set chains_file $released_dir/scan_chains.txt
+  set chains {}
+  set channel [open $chains_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend chains $line
+  }
+  close $channel
+
+  set group [dict create]
+  foreach line $chains {
+    set flops [lrange $line 3 end]
+    foreach flop $flops {
+      dict set group $flop [lindex $line 0]
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $added_registers {
+    lassign [flop_position $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $added_registers]}]
+  set centre_y [expr {$sum_y / [llength $added_registers]}]
+
+  # The anchor shares the new registers' clock gate and is not the last of its chain.
+  proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 50} {incr depth} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {}} {
+        return ""
+      }
+      if {[string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
+        return [$driver getName]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+  set gate [clock_gate_of [lindex $added_registers 0]]
+  set anchor {}
+  set anchor_distance {}
+  foreach line $chains {
+    set flops [lrange $line 3 end]
+    foreach flop [lrange $flops 0 end-1] {
+      set inst [released_inst $flop]
+      if {[clock_gate_of $inst] ne $gate} continue
+      lassign [flop_position $inst] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$anchor_distance eq {} || $distance < $anchor_distance} {
+        set anchor $flop
+        set anchor_distance $distance
+      }
+    }
+  }
+  if {$anchor eq {}} {
+    error "no register behind $gate in any chain"
+  }
+
+  # New registers in order of distance, each the nearest to the last
+  set order {}
+  set left $added_registers
+  lassign [flop_position [released_inst $anchor]] last_x last_y
+  while {[llength $left] > 0} {
+    set best {}
+    set best_distance {}
+    foreach inst $left {
+      lassign [flop_position $inst] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    set left [lsearch -all -inline -not -exact $left $best]
+    lassign [flop_position $best] last_x last_y
+  }
+
+  # The anchor's scan load: the cell on the path to the next register's SCD
+  set chain_index [dict get $group $anchor]
+  set line [lindex $chains $chain_index]
+  set flops [lrange $line 3 end]
+  set next [lindex $flops [expr {[lsearch -exact $flops $anchor] + 1}]]
+  set anchor_net [[[released_inst $anchor] findITerm Q] getNet]
+  set load [[released_inst $next] findITerm SCD]
   for {set depth 0} {$depth < 50} {incr depth} {
+    if {[$load getNet] eq $anchor_net} break
     set driver {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [[$load getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq {}} {
-      return ""
+    if {$driver eq {} || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      error "the scan path from $anchor to $next passes [$driver getName]"
     }
-    if {[string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
+    set load [$driver findITerm A]
   }
-  return ""
-}
-set gate [clock_gate_of [lindex $added_registers 0]]
-set anchor {}
-set anchor_distance {}
-foreach line $chains {
-  set flops [lrange $line 3 end]
-  foreach flop [lrange $flops 0 end-1] {
-    set inst [released_inst $flop]
-    if {[clock_gate_of $inst] ne $gate} continue
-    lassign [flop_position $inst] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$anchor_distance eq {} || $distance < $anchor_distance} {
-      set anchor $flop
-      set anchor_distance $distance
-    }
+  if {[$load getNet] ne $anchor_net} {
+    error "no scan path from $anchor to $next"
   }
-}
-if {$anchor eq {}} {
-  error "no register behind $gate in any chain"
-}
 
-# New registers in order of distance, each the nearest to the last
-set order {}
-set left $added_registers
-lassign [flop_position [released_inst $anchor]] last_x last_y
-while {[llength $left] > 0} {
-  set best {}
-  set best_distance {}
-  foreach inst $left {
-    lassign [flop_position $inst] x y
-    set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+  set previous_net $anchor_net
+  foreach inst $order {
+    connect_pin $inst SCD $previous_net
+    set previous_net [[$inst findITerm Q] getNet]
   }
-  lappend order $best
-  set left [lsearch -all -inline -not -exact $left $best]
-  lassign [flop_position $best] last_x last_y
-}
+  $load disconnect
+  $load connect $previous_net
+  dict set touched_nets [$previous_net getName] $previous_net
 
-# The anchor's scan load: the cell on the path to the next register's SCD
-set chain_index [dict get $group $anchor]
-set line [lindex $chains $chain_index]
-set flops [lrange $line 3 end]
-set next [lindex $flops [expr {[lsearch -exact $flops $anchor] + 1}]]
-set anchor_net [[[released_inst $anchor] findITerm Q] getNet]
-set load [[released_inst $next] findITerm SCD]
-for {set depth 0} {$depth < 50} {incr depth} {
-  if {[$load getNet] eq $anchor_net} break
-  set driver {}
-  foreach iterm [[$load getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq {} || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
-    error "the scan path from $anchor to $next passes [$driver getName]"
-  }
-  set load [$driver findITerm A]
+  set names [lmap inst $order {$inst getName}]
+  set position [lsearch -exact $flops $anchor]
+  set flops [linsert $flops [expr {$position + 1}] {*}$names]
+  set chains [lreplace $chains $chain_index $chain_index [concat [lrange $line 0 1] [llength $flops] $flops]]
+  set channel [open $build_dir/scan_chains.txt w]
+  puts $channel "# Scan chains of the ECO database: chain, clock, flops from scan_in to scan_out"
+  puts $channel [join $chains "\n"]
+  close $channel
+  note "new registers stitched into chain $chain_index after $anchor, before $next"
 }
-if {[$load getNet] ne $anchor_net} {
-  error "no scan path from $anchor to $next"
-}
-
-set previous_net $anchor_net
-foreach inst $order {
-  connect_pin $inst SCD $previous_net
-  set previous_net [[$inst findITerm Q] getNet]
-}
-$load disconnect
-$load connect $previous_net
-dict set touched_nets [$previous_net getName] $previous_net
-
-set names [lmap inst $order {$inst getName}]
-set position [lsearch -exact $flops $anchor]
-set flops [linsert $flops [expr {$position + 1}] {*}$names]
-set chains [lreplace $chains $chain_index $chain_index [concat [lrange $line 0 1] [llength $flops] $flops]]
-set channel [open $build_dir/scan_chains.txt w]
-puts $channel "# Scan chains of the ECO database: chain, clock, flops from scan_in to scan_out"
-puts $channel [join $chains "\n"]
-close $channel
-note "new registers stitched into chain $chain_index after $anchor, before $next"
 
 # Fanout
 # A net that took new loads beyond the kit's limit of eight gives them to buffers of at most
