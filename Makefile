@@ -125,7 +125,7 @@ place: place_detail
 
 # Floorplan and scan targets on the placed design
 CHECK_INPUT ?= $(B)/3_4_place_detail.odb
-CHECK_GROUPS ?= outline macros keepouts pins grid chains slices
+CHECK_GROUPS ?= outline macros keepouts pins grid chains slices spares
 check-floorplan: $(if $(filter $(B)/%,$(abspath $(CHECK_INPUT))),$(CHECK_INPUT))
 	CHECK_INPUT=$(abspath $(CHECK_INPUT)) CHECK_GROUPS="$(CHECK_GROUPS)" \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl

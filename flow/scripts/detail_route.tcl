@@ -41,6 +41,16 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
+# Spare cells stay fixed in place (see lock_slices in flow/scripts/post_place.tcl)
+set refixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    incr refixed
+  }
+}
+note "spare cells fixed in place again: $refixed"
+
 # Final views of the layout
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

@@ -122,4 +122,6 @@ tee -file $report -append [list report_checks -path_delay max -scenes slow -fiel
 tee -file $report -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
 tee -file $report -append [list report_design_area]
 
+# Spare cells fixed again after the antenna repair
+lock_slices PLACED
 write_db $build_dir/5_1_grt.odb

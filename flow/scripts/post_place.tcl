@@ -76,10 +76,19 @@ proc write_corner_spef {corner file} {
 
 # Sliced registers hold their slots through every legalization
 proc lock_slices {status} {
+  set refixed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[odb::dbIntProperty_find $inst slice_x] ne "NULL"} {
       $inst setPlacementStatus $status
+    } elseif {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      # Spare cells stay fixed in place. A repair step at global route has been seen to leave a
+      # spare flop PLACED (at its place), which would let a later legalization move it.
+      $inst setPlacementStatus FIRM
+      incr refixed
     }
+  }
+  if {$refixed} {
+    note "spare cells fixed in place again: $refixed"
   }
 }
 
