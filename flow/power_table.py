@@ -24,6 +24,7 @@ REGISTER_GROUPS = [
     ("u_ring", r"u_ring\."),
     ("u_power, u_cancel, u_regs, u_replay", r"u_(power|cancel|regs|replay)\."),
     ("reset synchronizers", r"u_(core|ring)_reset\."),
+    ("spare cells", r"spare_"),
 ]
 
 
@@ -53,7 +54,8 @@ def main():
     for name, _ in REGISTER_GROUPS:
         rows["flip-flops of " + name] = [0, 0.0]
     for name in ("clock tree buffers, clk", "clock tree buffers, ring_clk", "clock gates",
-                 "other flip-flops and latches", "SRAM macros", "all other logic and buffers"):
+                 "other flip-flops and latches", "SRAM macros", "spare gates and tie cells",
+                 "all other logic and buffers"):
         rows[name] = [0, 0.0]
     levels = collections.OrderedDict()
     found = set()
@@ -85,6 +87,8 @@ def main():
                         break
             elif cell.startswith("RM_IHPSG13"):
                 key = "SRAM macros"
+            elif name.startswith("spare_"):
+                key = "spare gates and tie cells"
             else:
                 key = "all other logic and buffers"
             rows[key][0] += 1
