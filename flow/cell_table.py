@@ -13,16 +13,20 @@ OTHER = ["SRAM macros", "fill (not placed cells)"]
 
 counts = defaultdict(int)
 areas = defaultdict(float)
+core_areas = {}
 with open(sys.argv[1]) as table:
     for line in table:
         stage, name, count, area = line.rstrip("\n").split("\t")
+        if name == "core area":
+            core_areas[stage] = float(area)
+            continue
         if name not in CLASSES + OTHER:
             sys.exit(f"cell_table: unknown class '{name}'")
         if stage not in STAGES:
             sys.exit(f"cell_table: unknown stage '{stage}'")
         counts[stage, name] += int(count)
         areas[stage, name] += float(area)
-missing = [stage for stage in STAGES if not any(key[0] == stage for key in counts)]
+missing = [stage for stage in STAGES if not any(key[0] == stage for key in counts) or stage not in core_areas]
 if missing:
     sys.exit(f"cell_table: no rows for {', '.join(missing)}")
 
@@ -53,3 +57,11 @@ for name in rows:
     for value in values:
         print(f"     - {value:,}")
     print(f"     - {area:,.0f}")
+# Utilization: standard cells and SRAM macros over the core area, with and without spare cells
+for label, classes in (("utilization", CLASSES), ("utilization without spare cells", [c for c in CLASSES if c != "spare cells"])):
+    print(f"   * - {label}")
+    for stage in STAGES:
+        used = sum(areas[stage, c] for c in classes) + areas[stage, "SRAM macros"]
+        # synthesis has no core yet
+        print(f"     - {100.0 * used / core_areas[stage]:.1f}%" if core_areas[stage] > 0 else "     - n/a")
+    print("     -")

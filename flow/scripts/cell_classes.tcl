@@ -66,7 +66,11 @@ foreach inst [$block getInsts] {
   dict set areas $class [expr {([dict exists $areas $class] ? [dict get $areas $class] : 0.0) + $area}]
 }
 
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
 set channel [open $table a]
+puts $channel [format "%s\t%s\t%d\t%.1f" $stage "core area" 0 $core_area]
 dict for {class count} $counts {
   puts $channel [format "%s\t%s\t%d\t%.1f" $stage $class $count [dict get $areas $class]]
 }
