@@ -648,6 +648,53 @@ if {"spares" in $groups} {
   set cells 0
   set flops 0
   set spare_groups [dict create]
+
+  # The tree is built once the clk port drives a buffer
+  set clock_port_net [[$block findBTerm clk] getNet]
+  set tree_built 0
+  foreach iterm [$clock_port_net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set tree_built 1
+    }
+  }
+
+  # A leaf of the clk tree: its driver is a buffer, and buffers alone lead back to the clk port
+  proc on_clk_tree {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+      if {[$net getBTerms] ne {}} {
+        return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+      }
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return 0
+      }
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        return 0
+      }
+    }
+    return 0
+  }
+
+  # The stage's list beside the database: every listed cell present, same master and place
+  set listed [dict create]
+  set list_file [file join [file dirname $input] spare_cells.tsv]
+  if {[file exists $list_file]} {
+    set channel [open $list_file]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      lassign [split $line "\t"] name master group x y
+      dict set listed $name [list $master $x $y]
+    }
+    close $channel
+  } else {
+    lappend problems "no spare list $list_file"
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
@@ -668,13 +715,21 @@ if {"spares" in $groups} {
     set y0 [um [$box yMin]]
     set x1 [um [$box xMax]]
     set y1 [um [$box yMax]]
+    if {[dict exists $listed $name]} {
+      lassign [dict get $listed $name] listed_master listed_x listed_y
+      if {$listed_master ne $master || abs($listed_x - $x0) > 0.005 || abs($listed_y - $y0) > 0.005} {
+        lappend problems "$name is $master at ($x0, $y0), listed as $listed_master at ($listed_x, $listed_y)"
+      }
+      dict unset listed $name
+    } elseif {[file exists $list_file]} {
+      lappend problems "$name is not in the spare list"
+    }
     foreach keepout $keepouts {
       lassign $keepout a0 b0 a1 b1 what
       if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
         lappend problems "$name lies in $what"
       }
     }
-    set clock_leaf 0
     if {$is_flop && [[$inst findITerm CLK] getNet] eq "NULL"} {
       lappend problems "$name/CLK is not connected"
     }
@@ -706,11 +761,8 @@ if {"spares" in $groups} {
         continue
       }
       if {$is_flop && $pin eq "CLK"} {
-        if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
-          lappend problems "$name/CLK is on [$net getName], not on the clk tree"
-        }
-        if {[$net getBTerms] eq {}} {
-          set clock_leaf 1
+        if {$tree_built ? ([$net getBTerms] ne {} || ![on_clk_tree $net]) : $net ne $clock_port_net} {
+          lappend problems "$name/CLK is on [$net getName], not on [expr {$tree_built ? "a leaf of the clk tree" : "clk"}]"
         }
         continue
       }
@@ -726,10 +778,13 @@ if {"spares" in $groups} {
         lappend problems "$name/$pin is not tied by its group's $wanted"
       }
     }
-    set kept [$inst isDoNotTouch]
-    if {!$kept && !($is_flop && !$clock_leaf)} {
+    # Flops are kept once the tree has reached them
+    if {![$inst isDoNotTouch] && !($is_flop && !$tree_built)} {
       lappend problems "$name is not kept from repair"
     }
+  }
+  dict for {name entry} $listed {
+    lappend problems "$name is listed but not in the layout"
   }
   if {$cells == 0} {
     fail spares "no spare cell"

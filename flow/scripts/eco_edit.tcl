@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
   dict set instances $name $inst
   lappend released_cells $name
 }
+# The spare cells stay as released, and so does their list, which the floorplan check reads
+file copy -force $released_dir/spare_cells.tsv $build_dir/spare_cells.tsv
+
 set channel [open $build_dir/eco_released_cells.txt w]
 puts $channel [join $released_cells "\n"]
 close $channel
@@ -597,10 +600,17 @@ foreach inst [$block getInsts] {
 # Repair on the touched nets only
 # Every untouched net is held, so that repair can only buffer the touched nets. Setup is repaired
 # only if the edit broke it, and hold with the released flow's margins.
+# Nets that were kept before (the spare cells' tie nets) stay kept when the others are released.
+set kept_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set kept_nets [$net getName] 1
+  }
+}
 proc hold_untouched {flag} {
   foreach net [$::block getNets] {
     if {![dict exists $::touched_nets [$net getName]]} {
-      $net setDoNotTouch $flag
+      $net setDoNotTouch [expr {$flag || [dict exists $::kept_nets [$net getName]]}]
     }
   }
 }
