@@ -346,3 +346,96 @@ routing and its sign-off were not part of this review.
        register, so firmware learns the release from the chip's revision,
        and a release 1.2 block always sends 0 in this field.
      - this document set
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 adds spare cells for metal-only changes. The spare-cell stage,
+its checks, the specification's section Spare cells and the integration
+notes were reviewed by a reviewer who had not written them, on the routed
+database of the development build (run 20) and on copies of it altered by
+hand. The reviewer counted the groups and cells, their ties, outputs, rows
+and keep-outs stage by stage, traced the spare flops' clocks and the reset
+tree, redid the pitch derivation from the Liberty and the wire RC, measured
+the distance from every cell to the nearest group, and ran the floorplan
+check on altered databases. Rows S1 to S8 list the findings. Clock latency
+at the spare flops, the power figures and antennas of long metal-only wires
+were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - S1
+     - high
+     - The integration notes had a fix connect a spare flop's ``RESET_B`` to
+       the nearest net of the core reset tree. Near 20 of the 36 groups that
+       net already drives eight loads, so the change would break the
+       Liberty's fanout limit, and the nearest net with a free load lies up
+       to 528 um away.
+     - The notes and the specification now give a metal-only way that keeps
+       every net within eight loads: the group's buffer takes the place of
+       one load of the nearest reset net and drives it and the flop. The
+       spare flops' reset stays tied high in the layout.
+     - ``doc/integration.rst``, section Spare cells and metal-only changes
+   * - S2
+     - medium
+     - The floorplan check passed three altered layouts: a spare flop's clock
+       on the ``clk`` port net, one on a ``ring_clk`` leaf, and a whole group
+       removed.
+     - Once the tree is built, a spare flop's clock must be on a leaf that
+       buffers alone lead back to ``clk``, every spare cell must be kept from
+       repair, and the layout must hold exactly the cells, masters and places
+       of the stage's list. Each altered layout now fails.
+     - ``make check-floorplan`` (group ``spares``), run by hand on the
+       three layouts and on run 21's database
+   * - S3
+     - medium
+     - Lattice points that fall on a keep-out are left out, not moved, so
+       some control-unit cells are farther from a group than the pitch
+       suggests: ``u_cancel.write_data[6]`` to ``[10]`` (191 to 200 um,
+       points on the cancel slice array) and ``u_report.queue[2][39]``
+       (301 um, points on the tail memory's halo).
+     - None in 1.4: the distances are measured and published in
+       ``doc/spare_cells.rst``, and a fix there uses the group's buffer for
+       the far wire. Moving such points to the nearest free place is open.
+     - ``make spare-list`` on run 21
+   * - S4
+     - medium
+     - The pitch derivation used the NOR gate's slope for the slowest cell,
+       while ``sg13g2_o21ai_1`` rises at 10.8 ps/fF, and left the register
+       file out of the slack table (5th percentile 0.71 ns).
+     - The derivation now uses the OAI and the register file and bounds two
+       cases: x1 gates alone allow about 115 um, the group's buffer on the
+       far wire about 250 um. The grid holds the second case.
+     - specification, section Spare cells
+   * - S5
+     - low
+     - The window search reaches 40 um in x and in y, so a group can sit up
+       to about 80 um from its point, while the specification said 40 um.
+     - The specification now says 40 um in x and in y; the pitch derivation
+       counts the 80 um.
+     - ``flow/scripts/spares.tcl`` notes each group's distance
+   * - S6
+     - low
+     - The ECO edit stage released every untouched net after its hold
+       repair, the spare tie nets' ``dont_touch`` too.
+     - Nets kept before the edit stay kept.
+     - ``flow/scripts/eco_edit.tcl``
+   * - S7
+     - low
+     - The stage counts lattice points within half a pitch outside the
+       control region's box as dense, which the specification did not say.
+     - The specification now says so.
+     - specification, section Spare cells
+   * - S8
+     - low
+     - The integration notes named TopMetal2 as a supply layer (it is not
+       used) and left out the Metal1 rails and the Metal5 straps.
+     - Corrected.
+     - ``doc/integration.rst``

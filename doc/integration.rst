@@ -13,15 +13,14 @@ specified in *Saltpeter-MPS interface*, and the design with its budgets in
 Views
 -----
 
-The views of release 1.3 come from run 16, one ``make signoff`` in a clean
-clone of commit ``51190e3``. That run rebuilt release 1.2's database (run 12's
-layout) and signed it off, then built the ECO of release 1.3 on it and
-signed that off too (``SIGNOFF PASS`` for both). The views are in
-``build/eco/flow/views``, and those of release 1.2 in ``build/flow/views``.
-Every table in these notes is written from the ECO's views, its final clock
-report and its scan chain listing by ``flow/integration_tables.py``
-(``make eco-integration-tables``). The script fails when it cannot read a
-figure, and also when a figure breaks its budget (see `Findings`_).
+The views of release 1.4 come from run 21, one ``make signoff`` in a clean
+clone of commit ``4610f0a`` (``SIGNOFF PASS``). They are in
+``build/flow/views``. Every table in these notes is written from those views,
+the final clock report and the scan chain listing by
+``flow/integration_tables.py`` (``make integration-tables``). The script
+fails when it cannot read a figure, and also when a figure breaks its budget
+(see `Findings`_). Release 1.3's views are rebuilt from the tag ``v1.3``
+into ``build/eco/flow/views``.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +60,68 @@ an ideal edge at the pin. The models carry no OCV derate and no clock
 uncertainty. Setup and hold are single values, and each clock-to-output delay
 is a table over the load on the pin. The clock pins carry the tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new all-layer base of the block. Its function is release
+1.3's: the clipped count is now part of the sources, and every record,
+register and port behaves as in 1.3. What changes for integration:
+
+* The block carries spare cells for a later metal-only change (see `Spare
+  cells and metal-only changes`_). They add 668 placed cells.
+* The ports, the pin shapes, the pin order and the outline are 1.3's:
+  ``make compare-lef OLD_LEF=...`` compares 1.4's abstract with 1.3's and
+  finds no difference. The supply straps are the same in number and layer.
+* Every cell was placed and routed again, so the netlist, the GDS, the SPEF
+  and the timing models are new. The port figures move by up to 0.26 ns on
+  ``clk`` (``rpt_ready`` setup at the slow corner, 0.331 to 0.588 ns against
+  at most 2.237 ns) and 0.47 ns on ``ring_clk`` (the ring output's latest
+  clock to output, 3.104 to 2.635 ns against at most 24.479 ns), each within
+  its budget (`Port timing`_). The register mean of ``clk`` is 0.064 ns
+  later at the slow corner.
+* The scan chains were stitched again: the nine flops that 1.3 had added to
+  chain 6 now sit in the chains by location, and the eight chains on ``clk``
+  are within one flop of each other again (532 flops each). Scan patterns for 1.4
+  must come from 1.4's netlist and chain listing
+  (``build/flow/scan_chains.txt``).
+
+Spare cells and metal-only changes
+----------------------------------
+
+Thirty-six groups of spare cells stand on a regular grid over the
+standard-cell area, about 139 x 149 um apart in the region of the sequencer,
+the cancel pipeline, the report queue, the register file and the ring node,
+and twice that elsewhere (*Saltpeter-MPS specification*, section Spare
+cells). Each group holds two 2-input NAND gates, two 2-input NOR gates, two
+inverters, an AND-OR-invert (``sg13g2_a21oi_1``), an OR-AND-invert
+(``sg13g2_o21ai_1``), an XOR, an XNOR, a 2:1 mux, a buffer
+(``sg13g2_buf_2``) and one scan flop (``sg13g2_sdfrbpq_1``), two in the
+control region, with four tie-low cells and one tie-high cell.
+``doc/spare_cells.rst`` lists every spare cell with its group and location;
+the instance names start with ``spare_``.
+
+A later change in the metal layers alone may:
+
+* connect the inputs and outputs of spare gates and flops, after cutting
+  their tie connections, in Metal1 to Metal5 and Via1 to Via4;
+* use a spare flop on the clock leaf that it is already on (each spare
+  flop sits on a leaf of the ``clk`` tree and is counted in the tree's
+  insertion delay, skew and power);
+* give a spare flop the core reset (its ``RESET_B`` is tied high until
+  then) through the group's buffer, which goes onto the nearest reset net in
+  place of one of that net's loads and then drives that load too, because
+  many reset nets near the groups already drive the eight loads that the
+  Liberty allows;
+* reroute the nets that the change touches.
+
+It may not add, move or resize a cell, give any net more than eight loads,
+or touch the supply shapes: the Metal1 rails, the Metal5 straps over the
+SRAMs and the TopMetal1 straps (TopMetal2 is not used). The abstract's pins and obstructions stay as they are, so the chip
+route need not change; the netlist, the SPEF, the timing models and the GDS
+of Metal1 to Metal5 change. The spare cells are in no scan chain, and their
+outputs are open until a change uses them, so they do not show in any
+timing path or scan pattern of release 1.4.
 
 Release 1.3
 -----------
@@ -363,9 +424,11 @@ Scan
 The flow stitches nine chains by location, each within one clock domain,
 with the flops behind one clock gate in a row. Release 1.2 ordered the flops
 so: chains 0 to 7 hold the same flops as 1.1's in a different order, chain 8
-is unchanged, and ports and lengths are the same. Release 1.3 keeps 1.2's
-chains and adds its nine new flops to chain 6 (see `Release 1.3`_). Patterns
-come from the release's own netlist and chain listing. In
+is unchanged, and ports and lengths are the same. Release 1.3 kept 1.2's
+chains and added its nine new flops to chain 6 (see `Release 1.3`_). Release
+1.4 stitches all of them again by location, so every chain holds other flops
+than in 1.3, and the spare flops are in none. Patterns come from the
+release's own netlist and chain listing. In
 scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
 ``scan_en`` opens the clock gates, and ``test_mode`` takes ``rst_n`` and
 ``ring_rst_n`` straight to the registers, so the tester holds both resets high
@@ -379,28 +442,31 @@ while it shifts. The scan ports have half the shift period (20 ns) each way.
    :start-after: .. part scan
    :end-before: .. end scan
 
-The scan shift simulation (``tests/scan/run.sh``) on the ECO's netlist of
-run 16 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
-nine chains, as it did on release 1.2's netlist in runs 12 and 16. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
+The scan shift simulation (``tests/scan/run.sh``) on release 1.4's netlist of
+run 21 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
+nine chains, as it did on the netlists of releases 1.2 and 1.3. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
 SRAM arrays are tested only by functional access over the ring and the ports.
 
 Power
 -----
 
 In the testbench's sustained workload (four users, standard slots, full
-windows and ``rpt_ready`` high), release 1.3 in run 16 gives 11.55 mW for one
-copy at the typical corner (1.20 V, 25 C), of which 4.30 mW is in the clock
-network, 4.98 mW in the registers, 1.44 mW in the other logic and 0.83 mW in
-the SRAMs. The six copies draw six times that, 69.3 mW. Release 1.2 drew
-11.54 mW (run 12). Release 1.0 drew
-31.27 mW for one copy (15.65 mW in the clock network). Most registers sit
-behind clock gates that open only when the register loads, so the power
-follows the traffic: with no chips arriving the code generators, the
-sample and report data registers and the SRAM read registers see no clock.
+windows and ``rpt_ready`` high), release 1.4 in run 21 gives 12.09 mW for one
+copy at the typical corner (1.20 V, 25 C), of which 4.54 mW is in the clock
+network, 5.25 mW in the registers, 1.46 mW in the other logic and 0.83 mW in
+the SRAMs. The six copies draw six times that, 72.5 mW. Release 1.3 drew
+11.55 mW (run 16); the difference is mostly the spare flops, which sit on
+leaves of the free-running stripes and are clocked in every cycle
+(0.28 mW in the flops themselves, and more in the leaves that drive
+them). Release 1.0 drew 31.27 mW for one copy (15.65 mW in the clock
+network). Most registers sit behind clock gates that open only when the
+register loads, so the power follows the traffic: with no chips arriving
+the code generators, the sample and report data registers and the SRAM read
+registers see no clock.
 
 With an ideal supply at every TopMetal1 strap, the static drop of release
-1.3 in the same workload is 1.26 mV (0.105%) on ``VDD``
-and 1.09 mV (0.091%) on ``VSS``, against
+1.4 in the same workload is 1.22 mV (0.102%) on ``VDD``
+and 1.05 mV (0.087%) on ``VSS``, against
 the block's limit of 3% per rail. The chip's own drop down to the straps adds
 to these figures, so the chip grid must hold its drop at every strap of every
 copy within what the chip's limit leaves after the block's share.
@@ -427,9 +493,15 @@ These points were not checked, or rest on an estimate:
 * Six copies on one ring, and the reset sequence across them, were not
   simulated together. The testbench drives one copy.
 * The kit's extra DRC rules are left out of the sign-off, as at every release
-  above 10,000 cells. ``make drc-extra`` and ``make eco-drc-extra`` run them
-  alone, and the README gives their result on the GDS of run 09 (release
-  1.1), run 12 (release 1.2) and release 1.3.
+  above 10,000 cells. ``make drc-extra`` runs them alone, and the README
+  gives their result on the GDS of run 09 (release 1.1), run 12 (release
+  1.2), release 1.3 and release 1.4.
+* No metal-only change has been made on release 1.4's layout. The ECO
+  stages in ``flow/eco.mk`` place new cells and so change the base layers;
+  a change that only reconnects spare cells needs a stage of its own, which
+  does not exist yet. The spare cells' reach was derived from wire delay
+  and measured as distance on the layout (``doc/spare_cells.rst``), not
+  tried with a real change.
 * The ECO's edit stage estimates timing from global-route parasitics that
   only the nets it touched carry, so its hold repair on those nets rested on
   an estimate. The sign-off's extracted timing of the whole block judged the

@@ -882,6 +882,10 @@ scan chains by clock gate, which took the hold cells from 1,439 (run 09) to
      - 37,499
      -
 
+Release 1.4 adds 668 spare cells (see `Spare cells`_), which the cell table
+counts as a class of their own: 38,257 placed cells with them and 37,589
+without them in run 21.
+
 Synthesis itself leaves 9,243 buffers in the netlist, and the floorplan stage
 removes every one of them before any other cell is added. Most of the
 electrical repair buffers serve the Liberty limit of eight loads a net:
@@ -994,21 +998,23 @@ The groups stand on a regular grid over the standard-cell area. A lattice of
 outside it only every other point in x and in y, so the pitch there is about
 278 x 298 um. The control region is the box around the middle 80% (in x and
 in y) of the cells of ``u_seq``, ``u_cancel``, ``u_report``, ``u_ring`` and
-``u_regs``, which the stage reads from the placed design. A lattice point
+``u_regs``, which the stage reads from the placed design, grown by half a
+pitch on every side, so that the lattice points just outside the box count
+as dense too. A lattice point
 that falls on a macro, its 10 um halo, a slice array or a pin channel (60 um
 on the west, 40 um on the east) is not in the standard-cell area and holds
 no group.
 
-A group is laid in two placement rows, within 40 um of its point, in the
-window that the globally placed cells cover least; legal placement then
-moves the logic out of its way. The stage (``flow/scripts/spares.tcl``,
+A group is laid in two placement rows, within 40 um of its point in x and in
+y, in the window that the globally placed cells cover least; legal placement
+then moves the logic out of its way. The stage (``flow/scripts/spares.tcl``,
 after scan stitching and before legal placement) fails if a group finds no
 free window. The spare cells are fixed in place from then on.
 
-The grid gives 36 groups, 20 of them in the control region: 468 spare
-gates and 56 spare flops, or 1.7% of the about 30,300 logic cells, and 144
-tie cells (development build of release 1.4; the release figures are in
-the README).
+The grid gives 36 groups, 20 of them in the control region: 432 spare
+gates and 56 spare flops, or 1.6% of the 30,309 logic cells that synthesis
+gives, and 180 tie cells (144 tie-low, 36 tie-high), 668 placed cells in all
+(run 21, release 1.4).
 
 Pitch
 ~~~~~
@@ -1016,18 +1022,26 @@ Pitch
 The pitch follows from the wire that a fix adds. A spare gate put into a
 path adds its own delay and a detour: from the driver out to the group and
 back to the load, up to twice the distance d from the logic to the group.
-From the kit's slow-corner Liberty, a x1 NOR gate or AND-OR-invert rises by
-about 9.2 ps per fF of load (0.205 ns for 22.4 fF), a x1 NAND gate or
-inverter by about 4.5 ps per fF, and ``sg13g2_buf_2`` by about 2.4 ps per fF.
-The platform's signal wire has 0.173 fF and 2.07 ohm per um, so the wire's
-own RC adds less than 0.03 ns up to 400 um, and the drive sets the delay:
-about 1.6 ps per um from a x1 NOR gate, 1.3 times that with the slower edge
-at the next input. A fix with one spare gate at distance d then costs about
+From the kit's slow-corner Liberty, the rising output of a x1 OR-AND-invert
+(``sg13g2_o21ai_1``, the slowest cell of the mix) takes about 10.8 ps more
+per fF of load (0.097 to 0.339 ns for 1 to 23.4 fF), a x1 NOR gate or
+AND-OR-invert about 9.2 ps, a x1 NAND gate or inverter about 4.5 ps, and
+``sg13g2_buf_2`` about 2.4 ps. The platform's signal wire has 0.173 fF and
+2.07 ohm per um, so the wire's own RC adds less than 0.03 ns up to 400 um,
+and the drive sets the delay. With the slower edge at the next input taken
+as 1.3 times that, a wire costs about 2.4 ps per um driven by the OAI,
+1.0 ps per um by a x1 NAND gate and 0.55 ps per um by the spare buffer.
 
-   0.15 ns + 2 d x 2.1 ps/um = 0.15 ns + 4.1 ps/um x d
+Two cases bound a fix with one spare gate at distance d, at the slow corner:
 
-at the slow corner. The endpoints of the control units had these slacks at
-the slow corner in release 1.3 (run 16's database, signed-off parasitics):
+* every wire driven by x1 gates, the detour's far end by the OAI:
+  0.15 ns + 2 d x 2.4 ps/um, about 0.15 ns + 4.9 ps/um x d;
+* the detour's far end driven by the group's buffer, which follows the gate:
+  0.15 ns + 0.16 ns + d x (1.0 + 0.55) ps/um, about 0.31 ns + 1.6 ps/um x d.
+
+The endpoints of the control units had these slacks at the slow corner in
+release 1.3 (run 16's database, signed-off parasitics, every register and
+SRAM input counted):
 
 .. list-table::
    :header-rows: 1
@@ -1037,14 +1051,18 @@ the slow corner in release 1.3 (run 16's database, signed-off parasitics):
      - Worst
      - 5th percentile
      - Median
-   * - Sequencer
-     - 0.88 ns
-     - 1.03 ns
-     - 4.17 ns
+   * - Register file (``u_regs``)
+     - 0.38 ns
+     - 0.71 ns
+     - 1.55 ns
    * - Cancel pipeline
      - 0.66 ns
      - 0.92 ns
      - 3.76 ns
+   * - Sequencer
+     - 0.88 ns
+     - 1.03 ns
+     - 4.17 ns
    * - Report queue
      - 1.15 ns
      - 1.61 ns
@@ -1054,16 +1072,25 @@ the slow corner in release 1.3 (run 16's database, signed-off parasitics):
      - 6.04 ns
      - 22.5 ns
 
-A fix that touches any but the tightest 5% of these paths keeps its slack
-if d stays within (0.92 - 0.15) / 4.1 ps/um, about 188 um. On a grid of
-pitch p_x x p_y the farthest point lies (p_x + p_y) / 2 from its group's
-point, and the group may sit up to 40 um further away, so
-(p_x + p_y) / 2 <= 148 um, about 150 um in each direction. Outside the
-control region, where late fixes are less likely, twice that pitch gives a
-detour of up to about 330 um, 1.5 ns with a x1 gate and about 0.9 ns when the
-spare buffer drives the far wire; there the paths of the lane array (5th
-percentile 1.02 ns) take such a fix, those of the power unit (0.54 ns) only
-with the buffer and a resized driver.
+Against the smallest 5th percentile, 0.71 ns, the first case allows d up to
+about 115 um and the second up to about 250 um. We take a dense pitch of
+about 150 um. On a grid of pitch p_x x p_y the farthest point lies
+(p_x + p_y) / 2 from its group's point, and a group may sit up to 40 um
+further away in x and in y, so d stays within about 150 + 80 um at worst and
+within (p_x + p_y) / 2 for most cells. A fix that meets the 5% tightest paths
+of these units then drives the far end of its detour with the group's
+buffer, and other fixes need no care. Outside the control region, where late
+fixes are less likely, twice that pitch gives a detour of up to about 330 um,
+0.84 ns with the buffer; there the paths of the lane array (5th percentile
+1.02 ns) take such a fix, and those of the power unit (0.54 ns) do so except
+for their tightest 5%.
+
+``doc/spare_cells.rst`` gives the distances on the routed layout. In run 21
+the cells of the control units lie a median of 83 um, 95% of them within
+194 um and all within 301 um of a group's centre; the farthest lie outside
+the box of the dense region, which holds the middle 80% of those cells in
+each direction. All other cells lie a median of 113 um and at most 450 um
+from a group.
 
 Connection
 ~~~~~~~~~~
@@ -1071,8 +1098,14 @@ Connection
 Every data input of a spare gate is tied low, and a spare flop's ``D``,
 ``SCD`` and ``SCE`` too, from the group's own tie-low cells, at most eight
 pins a tie cell (the Liberty's fanout limit). A spare flop's ``RESET_B`` is
-tied high from the group's tie-high cell, so the flop never resets; a fix
-that needs the reset connects it to the nearest net of the core reset tree.
+tied high from the group's tie-high cell, so the flop never resets. The
+core reset tree's nets already drive eight loads near 20 of the 36 groups
+(run 20), so a fix that needs the reset must not simply add a ninth. It puts
+the group's buffer on the nearest reset net in place of one of that net's
+loads, and lets the buffer drive that load and the spare flop's
+``RESET_B``: no net then exceeds eight loads, and the moved load's reset
+arrives one buffer later, well within the recovery slack (1.43 ns at the
+slow corner in run 21 for the core reset's worst path).
 Outputs are open. The gates, the tie cells and their nets are kept from
 repair (``dont_touch``), so that no repair step removes, resizes or buffers
 them; each flop is kept the same way once the clock tree has reached it.
@@ -1083,7 +1116,9 @@ can neither add a buffer nor hang a ninth load on a leaf that already drives
 eight, and a flop moved onto an arbitrary leaf would move skew by a leaf's
 delay; a flop on its own leaf is clocked like its neighbours from the start.
 The cost is in the tree: 56 more sinks, counted in insertion delay, skew and
-clock power like any other. A spare flop's ``SCE`` is tied low and its
+clock power like any other. In run 21 the spare flops drew 0.28 mW in the
+workload (the power table's group of spare cells), and the clock network
+0.24 mW more than in release 1.3. A spare flop's ``SCE`` is tied low and its
 output is open, so it is in no scan chain, and the chains stay balanced.
 
 Record
@@ -1185,8 +1220,11 @@ tied off.
 An ECO keeps every chain of the release it starts from and puts its new
 flops, in a row, into the chain of their region, right after the released
 flop of the same clock gate that lies nearest to them. That chain grows by
-their number. Release 1.3's nine ``clip_count`` flops make chain 6 540 flops
-long, against 530 or 531 for the other chains on ``clk``.
+their number. Release 1.3's nine ``clip_count`` flops made chain 6 540 flops
+long, against 530 or 531 for the other chains on ``clk``. Release 1.4 is a
+new base, stitched again from its own placement, so its eight chains on
+``clk`` are within one flop of each other again. Spare flops
+(`Spare cells`_) are in no chain.
 
 Verification
 ------------

@@ -482,6 +482,30 @@ clipped ones. It prints ``CANCEL CLIP PASS``. On the copy with an 8-bit
 counter in ``tests/cases/unit/clip_count_8bit.patch`` it must print
 ``CANCEL CLIP FAIL`` (256 clipped give 0), and CI checks that it does.
 
+Release 1.4: spare cells and the abstract
+-----------------------------------------
+
+The spare cells add no function, so the bench and its cases are those of
+release 1.3. Three own checks cover what 1.4 adds:
+
+* The floorplan check's group ``spares`` (``make check-floorplan``, in the
+  own checks of ``make signoff``) reads the routed database: every spare
+  cell fixed in place and kept from repair, every input tied within its
+  group by a tie cell of at most eight loads (a flop's ``RESET_B`` by the
+  tie-high cell, its clock on a leaf of the tree), every output open, and no
+  spare cell in a macro halo, a slice array or a pin channel. CI runs it on
+  ``tests/cases/floorplan/wrong_sides.def``, which has no spare cell, and it
+  must fail there. It also failed on the first development build's
+  database, whose spare flops had open clock pins.
+* The chain checks (``tests/scan/chains.py`` and the floorplan check's group
+  ``chains``) leave the spare flops out, and the scan shift simulation then
+  shows that no chain runs through them.
+* ``flow/compare_lef.py`` (``make compare-lef OLD_LEF=...``) compares the
+  abstract's outline, pins, pin shapes and the order of the signal pins on
+  each edge with an earlier release's. CI runs it on the two small abstracts
+  in ``tests/cases/lef/``: it passes on the same file and must fail on
+  ``moved_pin.lef``.
+
 Runtimes
 --------
 

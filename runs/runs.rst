@@ -196,3 +196,54 @@ the stage was not reached.
      - not run
      - not run
      - not run
+   * - 19 CI on a clean clone of the fold commit (``64a3ad9``)
+     - CI PASS (704 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 20 development build of release 1.4 (spare cells) on run 19's clone
+     - GDS, views; SIGNOFF FAIL (``structure``: an allowance that matched
+       nothing), own checks 1 failed (tree-stage clock estimate)
+     - +0.283 (extracted, propagated clocks)
+     - 0.00
+     - +0.082 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 606,569 cells
+   * - 21 release 1.4 from a clean clone of ``4610f0a``
+     - GDS, views, SIGNOFF PASS (28 passed); own checks 1 failed
+       (tree-stage clock estimate 2.704 ns)
+     - +0.283 (extracted, propagated clocks)
+     - 0.00
+     - +0.082 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 606,568 cells
+   * - 22 release run on run 21's database
+     - @@R22@@
+     - as run 21
+     - as run 21
+     - as run 21
+     - as run 21
+     - as run 21
+     - as run 21
+   * - 23 kit's extra DRC rules on release 1.3's GDS (run 16's clone)
+     - drc: PASS, 3 of 3 items, 0 markers (11,031 s at
+       4 threads)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra rules)
+     - not run
+   * - 24 kit's extra DRC rules on release 1.4's GDS (run 20's layout)
+     - @@R24@@
+     - not run
+     - not run
+     - not run
+     - not run
+     - @@R24DRC@@
+     - not run

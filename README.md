@@ -8,129 +8,191 @@ slots, and finds up to eight paths per user by cancel-and-search. Paths leave
 on a 48-bit valid/ready report port, and firmware reaches the registers and
 the cancellation tail over a 25 MHz configuration ring. It is hardened as one
 flat IHP SG13G2 block at 115.2 MHz with seven SRAM macros and 8 correlator
-lanes, and the receiver ASIC carries six copies. Release 1.3 added to each
-search end record the number of hypotheses whose profile clipped, made as an
-ECO on release 1.2's routed database. On main that change is now part of the
-sources (`rtl/`, `model/`, `tb/`, `tests/cases/`), and the next all-layer
-base, release 1.4 with spare cells, is being built from them; the figures
-below are still release 1.3's.
+lanes, and the receiver ASIC carries six copies. Release 1.4 is a new
+all-layer base with release 1.3's function (the clipped-hypothesis count in
+each search end record, now part of the sources) and 36 groups of spare
+cells, so that the next fix can be made in the metal layers alone.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of release 1.3 from run 16 (`make eco-reports`), with the
-ECO's cells in red and drawn larger than they are: sample buffers and profile
-memories in grey along the south and north edges, the tail memory at the east
-end, the TopMetal1 supply straps in yellow, the hand-placed clock trunks in
-green, the lane slices in orange on the west of the band and the cancel
-pipeline's slices near the north row. The ECO's logic sits between those
-slices and the report queue, and its one cell at the south edge is the delay
-cell at the write enable of the profile memory `u_prof1`.
+The routed block of release 1.4 from run 21 (`make reports`): sample buffers
+and profile memories in grey along the south and north edges, the tail memory
+at the east end, the TopMetal1 supply straps in yellow, the hand-placed clock
+trunks in green, the lane slices in orange on the west of the band and the
+cancel pipeline's slices near the north row, and the spare groups in purple,
+drawn larger than they are: twice as dense over the control logic in the
+east half as elsewhere.
 
 ## Targets and results
 
-Figures come from run 16, one `make signoff THREADS=8` in a clean clone of
-commit `51190e3`, which rebuilt release 1.2 and signed it off, then built
-release 1.3's ECO on that database and signed it off (both SIGNOFF PASS,
-own checks passed). Each row names its source; the record is
-`runs/15_release_1_3.rst`. Release 1.2 (run 12, `runs/12_release_1_2.rst`)
-and release 1.1 (run 09, `runs/09_release_1_1.rst`) are beside it; release
-1.0's figures are in `runs/06_clean_rebuild.rst`.
+Figures come from run 21, one `make signoff THREADS=8` in a clean clone of
+commit `4610f0a`, after `.ci/run` in the same clone. Each row names its
+source; the record is `runs/19_release_1_4.rst`. Release 1.3 (run 16, its
+ECO sign-off), release 1.2 (run 12) and release 1.1 (run 09) are beside it;
+release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 
-| Target | Required | Release 1.3, run 16 | Release 1.2, run 12 | Release 1.1, run 09 |
-|---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.276, +14.16 |
-| Hold, slow / typical / fast | slack >= 0 | +0.304 / +0.166 / +0.084 ns | +0.304 / +0.166 / +0.080 ns | +0.252 / +0.151 / +0.055 |
-| Hold at `u_prof1.u_macro/A_WEN`, fast | no less than 1.2's +0.080 ns | +0.288 ns (delay cell added by the ECO) | +0.080 ns (the worst endpoint) | |
-| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same | same |
-| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same | same |
-| Cancel pass | at most 264 cycles | 263 | same | same |
-| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists (patched bench and cases) | 12 of 12 | 12 of 12 |
-| Clipped count in the search end record | as the interface | 2 in `saturation`, 0 and 2 in its second section, on the RTL and both netlists; 256 in the cancel unit's bench | field 0 | field 0 |
-| Power in the workload, typical corner | at most 20.0 mW | 11.55 mW | 11.54 mW | 11.58 mW |
-| Clock network power | at most 6.0 mW | 4.30 mW | 4.29 mW | 4.31 mW |
-| Placed cells | about 31,000 | 37,568 (30,309 logic cells) | 37,499 (30,235 logic cells) | 38,283 |
-| ECO: released cells moved, cells added | 0, at most 238 (twice the change's 119 cells) | 0 moved, 141 added (72 removed, 0 resized, 563 nets rerouted) | | |
-| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same | same |
-| Starting utilization, aspect | 53%, 1.6:1 | 52.8% of the frozen core, 1.600 | same | same |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.357 ns, 0.437 ns (clock report) | 2.357 ns, 0.439 ns | 2.341, 0.414 |
-| SRAM clock lead | up to about 0.3 ns | 0.111 to 0.300 ns (clock report) | 0.110 to 0.299 ns | 0.127 to 0.286 |
-| Static IR drop | 3% per rail | 0.105% VDD, 0.091% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.098%, 0.087% |
-| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same |
-| Kit's extra DRC rules (`make drc-extra`, `make eco-drc-extra`) | clean | running on the same layout, no verdict yet (runs/15) | PASS, 0 markers | PASS, 0 markers |
-| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | same | same |
-| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same |
-| Scan chains on `clk` | balanced, within one flop | 530 or 531 flops, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
-| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (patched RTL) | 29 of 30, 17 of 20 | same |
+| Target | Required | Release 1.4, run 21 | Release 1.3, run 16 | Release 1.2, run 12 | Release 1.1, run 09 |
+|---|---|---|---|---|---|
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.283 ns func, +13.34 ns shift; TNS 0 | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.333, +13.72 | +0.276, +14.16 |
+| Hold, slow / typical / fast | slack >= 0 | +0.239 / +0.155 / +0.082 ns | +0.304 / +0.166 / +0.084 ns | +0.304 / +0.166 / +0.080 | +0.252 / +0.151 / +0.055 |
+| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same | same | same |
+| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same | same | same |
+| Cancel pass | at most 264 cycles | 263 | same | same | same |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | 12 of 12 (patched bench and cases) | 12 of 12 | 12 of 12 |
+| Clipped count in the search end record | as the interface | 2 in `saturation`, 0 and 2 in its second section, on the RTL and both netlists; 256 in the cancel unit's bench | same | field 0 | field 0 |
+| Power in the workload, typical corner | at most 20.0 mW | 12.09 mW | 11.55 mW | 11.54 mW | 11.58 mW |
+| Clock network power | at most 6.0 mW | 4.54 mW | 4.30 mW | 4.29 mW | 4.31 mW |
+| Placed cells | about 31,000 | 38,257, or 37,589 without the spare cells (30,309 logic cells) | 37,568 (30,309 logic cells) | 37,499 | 38,283 |
+| Spare cells | 1 to 2% of the logic cells, on a grid (specification, section Spare cells) | 668 in 36 groups: 432 gates and 56 flops (1.6% of the logic cells) and 180 tie cells; utilization 55.3%, 54.9% without them (cell table) | none | none | none |
+| Ports, pin shapes, pin order, outline | as release 1.3 | same as 1.3's (`make compare-lef`: outline 1915.2 x 1205.82 um, 161 pins, same shapes and order) | | same | same |
+| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same | same | same |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.440 ns, 0.449 ns (clock report, routed); 2.704 ns in the tree stage's estimate, a listed miss | 2.357 ns, 0.437 ns | 2.357 ns, 0.439 ns | 2.341, 0.414 |
+| SRAM clock lead | up to about 0.3 ns | 0.148 to 0.262 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
+| Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.105%, 0.091% | 0.098%, 0.087% |
+| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
+| Kit's extra DRC rules (`make drc-extra`) | clean | @@DRCX14@@ | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
+| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | same | same |
+| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same | same |
+| Scan chains on `clk` | balanced, within one flop | 532 flops in each of chains 0 to 7; spare flops in none | 530 or 531, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | same |
 
 ## Closed and open
 
-Release 1.3 is **signed off**: run 16 rebuilt release 1.2 from a clean
-checkout of `51190e3` and built the ECO on it in one `make signoff`
-(119 minutes at 8 threads). It gave `SIGNOFF PASS mps` for 1.2 and
-`SIGNOFF PASS mps_eco1` for the ECO (`29 passed`), with both power goals
-and the ECO's own goals met (`cells_moved` 0, `cells_added` 141 of at
-most 238), and the project's own checks passed on both databases: scan
-shift through every chain, four-state simulation, floorplan and scan
-targets, insertion delay and skew over every sink, the slice check, and on
-the ECO the cancel unit's bench. The release run on the ECO's database
-(run 17, `signoff run signoff/mps_eco1.toml --release`) gave
-`SIGNOFF PASS mps_eco1: 31 passed`, with `lock` and `record` passing too.
-The kit's extra DRC rules on the ECO's layout were still running when this
-was written (see the table).
+Release 1.4 is **signed off** @@RELSTATE@@: run 21 rebuilt the block from a
+clean checkout of `4610f0a` in one `make signoff` (69 minutes at
+8 threads after `.ci/run` had built it up to placement), which gave
+`SIGNOFF PASS mps` (28 passed) with both power goals and the outline
+goal met. The release run on its database (run 22, `signoff run
+signoff/mps.toml --release`) gave @@RELEASE@@. The project's own checks on
+run 21's database: scan shift through every chain, four-state simulation, the floorplan, scan and spare-cell checks, the slice check and the cancel unit's bench passed; the clock report failed in the tree stage's estimate (below), while its routed report passed.
 
-Release 1.2 (run 12, commit `c8b35a8`, release run 13), release 1.1 (run
-09, commit `472397d`, release run 10) and release 1.0 (run 06, commit
-`3f048d6`, release run 07) were signed off the same way and stay buildable
+Release 1.3 (run 16, commit `51190e3`, tag `v1.3` on `c14d3b0`, release run
+17), release 1.2 (run 12, commit `c8b35a8`, tag `v1.2` on `9223104`, release
+run 13), release 1.1 (run 09, commit `472397d`, tag `v1.1` on `5cdfbe8`,
+release run 10) and release 1.0 (run 06, commit `3f048d6`, tag `v1.0` on
+`e5eeb73`, release run 07) were signed off the same way and stay buildable
 from their tags.
 
-Closed: the specification (`doc/spec.rst`), the interface
-(`doc/interface.rst`, changed by 1.3 in the search end record only), the
-review table (`doc/design_review.rst`, R1 to R17, the clock gating review G1
-to G13 and the clipped count review E1 to E3), the bit-exact model, the RTL
-with 26 clock gates, the bench (12 runs, 100% line and branch coverage with
-four listed exclusions, locked; 1.3's bench, cases and model changes are
-part of the sources on main), constraints for `func` and `shift`, the flow to GDS and hand-off
-views, the ECO stages (`flow/eco.mk`), the integration notes
-(`doc/integration.rst`), and the project's own checks, each seen to fail
-once on a bad input.
+Closed: the specification (`doc/spec.rst`, with the section Spare cells),
+the interface (`doc/interface.rst`, unchanged since 1.3), the review table
+(`doc/design_review.rst`, R1 to R17, G1 to G13, E1 to E3), the bit-exact
+model, the RTL with 26 clock gates and 1.3's clipped count, the bench (12
+runs, 100% line and branch coverage with four listed exclusions, locked),
+the cancel unit's bench, constraints for `func` and `shift`, the flow to GDS
+with the spare-cell stage, hand-off views, the ECO stages (`flow/eco.mk`,
+on main's database), the integration notes (`doc/integration.rst`), the
+spare-cell list (`doc/spare_cells.rst`), and the project's own checks, each
+seen to fail once on a bad input.
 
 Open and weak points:
-- Placed cells are 37,568 in release 1.3 against about 31,000. The 31,000 is what
-  synthesis gives at 8 lanes, the smallest lane count the plan allows, and
-  the layout stages add the rest (specification, section Size; cell table in
-  `runs/12/cell_table.rst`): 3,899 electrical repair buffers, 1,586 clock
-  tree cells, 871 tie cells, 640 hold repair cells and 149 port buffers in
-  1.2. The electrical repair buffers are the largest part: 3,030 of them
-  keep the kit's fanout limit of 8, and 832 sit in the tree of `scan_en`
-  alone, which reaches every scan flop and clock gate (`make repair-buffers`
-  on run 12's database, `runs/12/repair_buffers.rst`). Nothing was tried on
-  them.
-- Mutants 29 of 30 and 17 of 20 in both releases, above both bars. Of the four survivors, two
-  (90, 93) are proven to change no output by unit proofs that finish
-  (`tests/formal`, in CI), which the tool does not see. Two (10, 102) end a
-  `NOT_READY` window one ring cycle earlier or later than the design, which
-  the interface allows, so no test at the ports may tell them apart. They are
-  listed in `doc/test_plan.rst`, section Mutants.
-- The ECO's chain 6 is nine flops longer than the others, so the spec's
-  balance within one flop holds only for the chains as 1.2 stitched them
-  (specification, section Scan and test); a tester's shift takes 540 cycles
-  instead of 531.
-- The ECO's own timing estimate, in its edit stage, has global-route
-  parasitics only on the nets that it touched, so its figures there are not
-  a guide; the hold repair on the touched nets rested on it, and only the
-  sign-off's extracted timing judged the result.
-- The kit's extra DRC rules on release 1.3's layout (`make eco-drc-extra`'s
-  command, on development build 4's GDS, whose DEF is run 16's byte for
-  byte) had no verdict when this was written: one part of nine was still
-  running (`runs/15_release_1_3.rst`).
-- Run 18 cloned the tag `v1.3` into an empty folder and ran `.ci/run`
-  with an empty home folder: `CI PASS` in 966 s. Its `make signoff` was
-  not repeated from the tag; run 16 built the same code from `51190e3`.
+- The project's clock report fails at the tree stage: the flow's estimate
+  on the unrouted tree gives 2.704 ns of insertion delay against 2.7 ns
+  (`make clock-report`, run 21's own checks), while the routed, extracted
+  report gives 2.440 ns (0.449 ns of skew) and sign-off passes. The latest branch before
+  the pads is the report queue's gate (`u_report.u_queue_gate`, 192
+  registers), 0.107 ns later than in 1.3 with a different leaf tree, and
+  the balance brings every branch to it, so the widest branch
+  (`clk_trunk_27`, 492 registers) ends at 2.704 ns. With the spare flops'
+  clocks taken off the tree on the same placement the estimate was 2.703 ns,
+  so the spare flops are not the cause. No fix was tried; the item stays a
+  listed miss of the own checks (`runs/19_release_1_4.rst`).
+- No metal-only change has been made with the spare cells. The ECO stages in
+  `flow/eco.mk` place new cells, so they change the base layers; a stage
+  that maps a change onto spare cells and cuts their ties does not exist
+  yet. The pitch rests on a derivation from the Liberty and run 16's
+  slacks and on distances measured on the layout (`doc/spare_cells.rst`),
+  not on a trial fix.
+- Some cells of the control units lie farther from a spare group than the
+  pitch suggests, up to 301 um, because lattice points that fall on the
+  cancel slice array or the tail memory's halo are left out rather than
+  moved (review row S3).
+- Spare flops have `RESET_B` tied high; a fix that needs the reset must put
+  the group's buffer in place of one load of a reset net, because many reset
+  nets near the groups already drive eight loads (review row S1).
+- Spare flops on the clock tree cost power: 0.28 mW in the flops and part
+  of the clock network's rise from 4.30 to 4.54 mW; leaves that carry
+  spare flops are longer than others.
+- Placed cells are 38,257 (37,589 without the spare cells) against about 31,000. The 31,000 is what
+  synthesis gives at 8 lanes, and the layout stages add the rest (cell table
+  in `runs/21/cell_table.rst`): electrical repair buffers (about 3,900, of
+  which about 830 serve `scan_en`), clock tree cells, tie cells, hold cells
+  and now 668 spare cells. Nothing was tried on the repair buffers.
+- Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
+  (90, 93) are proven to change no output by unit proofs (`tests/formal`, in
+  CI), which the tool does not see; two (10, 102) end a `NOT_READY` window
+  one ring cycle earlier or later, which the interface allows
+  (`doc/test_plan.rst`, section Mutants).
 - The static drop is computed with ideal supplies at every TopMetal1 strap;
   the chip's own drop comes on top.
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
+@@DRCOPEN@@
+
+## Release 1.4
+
+Release 1.4 is the next all-layer base of the block, as a block owner builds
+one after an ECO. Its function is release 1.3's; what is new is in the layout.
+
+**1.3's change in the sources.** The clipped-hypothesis count is part of
+`rtl/`, `model/`, `tb/` (segment table of 72) and `tests/cases/`
+(`saturation` with its second section), as 1.3's patches made them. `rtl/`
+equals, file for file, the patched copy that 1.3's flow synthesized
+(`build/eco/src/rtl` of run 16's clone of `51190e3`; `diff -r` shows no
+difference, `runs/19_release_1_4.rst`). The cancel unit's bench of review
+row E2 is `tests/unit/cancel_clip_tb.sv` (`make unit-cancel`, in CI and in
+the own checks, and it must fail on the 8-bit counter of
+`tests/cases/unit/clip_count_8bit.patch`). 1.3's patches, its sign-off
+configuration and its release-specific targets have left main; the general
+ECO stages in `flow/eco.mk` (patched copy, synthesis, the netlist
+difference with its z3 proofs, the edit and the route) now read main's own
+routed database in `build/flow`.
+
+**Spare cells.** `flow/scripts/spares.tcl`, a stage after scan stitching and
+before legal placement, lays 36 groups on a grid over the standard-cell area:
+a lattice of about 139 x 149 um where the sequencer, the cancel pipeline, the
+report queue, the register file and the ring node sit, and every other point
+of it elsewhere. Each group holds two NAND2, two NOR2, two inverters, an
+AND-OR-invert, an OR-AND-invert, an XOR, an XNOR, a 2:1 mux, a buffer and
+one scan flop (two in the control region), with its own tie cells. The mix,
+the number and the pitch are derived in the specification (section Spare
+cells): the pitch keeps a fix's detour within the slack of the control
+units' paths at the slow corner. The gates are kept from repair, their
+inputs tied within the group and their outputs open; the spare flops sit on
+leaves of the `clk` tree, so the tree already carries them, and are in no
+scan chain. `doc/spare_cells.rst` lists every spare cell (generated by
+`make spare-list`), the cell table counts them as a class of their own, the
+layout picture marks the groups, and the floorplan check's group `spares`
+checks their placement and connections (it fails on a layout without
+spare cells, in CI).
+
+**Against release 1.3 (run 16).** Setup at the slow corner is +0.283 ns
+against +0.333 ns, hold at the fast corner +0.082 against +0.084 ns. Placed
+cells go from 37,568 to 38,257 (37,589 without the 668 spare cells), the
+wire length from 2.183 to 2.187 m, power from 11.55 to 12.09 mW, of which
+0.28 mW in the spare flops, which the free-running stripes clock in every
+cycle, and the clock network's from 4.30 to 4.54 mW. Insertion delay and
+skew are 2.440 and 0.449 ns against 2.357 and 0.437 ns. The eight chains on
+`clk` hold 532 flops each. The ports, pin shapes, pin order and outline are
+1.3's, so integration can swap the block in; the timing models' port
+figures move by up to 0.47 ns (the ring output's clock to output at the
+slow corner, 3.104 to 2.635 ns against at most 24.5 ns) and 0.26 ns on
+`clk` (`rpt_ready` setup, 0.331 to 0.588 ns against at most 2.237 ns),
+each within its budget (`doc/integration.rst`, section Port timing). The
+hold margin at the slow corner fell from +0.304 to +0.239 ns and the setup
+margin at the typical corner from +2.760 to +2.603 ns; their causes, read
+from the paths, are in `runs/19_release_1_4.rst`.
+
+**Rebuilding.** Release 1.4 is the annotated tag `v1.4`. To build it, clone
+the repository into an empty folder, check out `v1.4` and run `make signoff
+THREADS=8`; the views appear in `build/flow/views`, the spare-cell list with
+`make spare-list RUN=...`. Run 21 built commit `4610f0a`, and the commits up
+to the tag change only documents, run records, report scripts (cell table,
+power table, spare list), the ECO edit stage (which `make signoff` does not
+run) and `runs/signoff.csv`. @@RUN25@@ Each earlier release is rebuilt the
+same way from its own tag (`v1.3`, `v1.2`, `v1.1`, `v1.0`), as its section
+below says; `v1.3`'s `make signoff` rebuilds release 1.2 and then builds
+and signs off the ECO on it.
 
 ## Release 1.3
 
@@ -278,19 +340,22 @@ threads on a clean clone; 934 s in run 15):
 It runs the model's self-test and checks that `model/gen_cases.py` still
 writes the committed `tests/cases`, then `signoff run signoff/mps.toml --only
 lock,design,bench,coverage,mutants`, the ECO's patch step on a patch with
-stale context, the cancel unit's bench (`make unit-cancel`), the four-state simulation
+stale context, the cancel unit's bench (`make unit-cancel`), the LEF
+comparison (`flow/compare_lef.py`) on two small abstracts, the four-state simulation
 (`tests/fourstate`), the unit proofs (`tests/formal`), the flow through
 detailed placement, `signoff run --early` on the placed database, and the
 floorplan check. The SDC check, the power table, the unit proofs, the
-floorplan check, the patch step (a patch with stale context) and the cancel
-unit's bench (an 8-bit counter) are each also run once on a bad input and
-must fail there.
+floorplan check (wrong pin sides, and a layout without spare cells), the
+patch step (a patch with stale context), the cancel unit's bench (an 8-bit
+counter) and the LEF comparison (a moved pin) are each also run once on a
+bad input and must fail there.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, every
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
 with `--record`, the power breakdown of its power report
-(`build/flow/reports/power_table.rst`), and the project's own checks, all
-(the cancel unit's bench among them). At `v1.3`, `make signoff` also built
+(`build/flow/reports/power_table.rst`), and the project's own checks (scan
+shift, four-state simulation, floorplan, scan and spare-cell checks, clock
+report, slice check, the cancel unit's bench); 69 minutes at 8 threads in run 21 (4,132 s), after `.ci/run` had built the block up to placement. At `v1.3`, `make signoff` also built
 and signed off the ECO of release 1.3 (119 minutes at 8 threads in run 16,
 after CI had built release 1.2 up to placement; the ECO's part took 47
 minutes).
@@ -300,7 +365,11 @@ endpoints, congestion summary, layout picture), `make check-floorplan`,
 `make clock-report`, `make slice-check`, `make drc-extra` (the kit's extra
 DRC rules, which the whole run leaves out, on THREADS cores), `make activity`
 (each register group's load fraction in the workload, from an RTL simulation),
-`make power-table` and `make integration-tables RUN=...`. For the ECO:
+`make power-table`, `make integration-tables RUN=...`, `make spares` (the
+spare-cell stage), `make spare-list RUN=...` (writes `doc/spare_cells.rst`
+from the routed database) and `make compare-lef OLD_LEF=...` (outline, pins,
+pin shapes and pin order of the views' abstract against an earlier
+release's). For the ECO:
 `make eco-src` (applies the patches in `eco/`, none on main, to a copy),
 `make eco-synth`, `make eco-route`, `make eco-gds`, `make eco-views`,
 `make eco-reports`, `make eco-own-checks`, `make eco-signoff
@@ -311,9 +380,9 @@ inputs changes. `build/` holds every result and is never committed.
 
 ## Hand-off views
 
-`make views` writes release 1.2's views into `build/flow/views`, and
-`make eco-views` release 1.3's into `build/eco/flow/views`, with the same
-files:
+`make views` writes release 1.4's views into `build/flow/views` (at
+`v1.3`, `make eco-views` wrote 1.3's into `build/eco/flow/views`, with the
+same files):
 
 | File | Content |
 |---|---|
