@@ -933,6 +933,11 @@ node by the east pins. The samples, ``rst_n`` and the test inputs enter on
 the west edge, and ``clk`` at the southwest corner. The reports, the ring and
 ``scan_out`` are on the east edge.
 
+From release 1.4, groups of spare cells stand on a grid over the band and
+the standard-cell area east of the macro rows, twice as dense over the
+control logic in the east half as elsewhere, clear of the slices, the
+macros' halos and the pin channels (see `Spare cells`_).
+
 A Tcl stage places the lane array in bit slices, a column per lane in lane
 order, with bit b of every sliced register in the same row. The broadcast
 sample and code bits then run along the rows. The cancel pipeline's registers
@@ -1010,6 +1015,12 @@ y, in the window that the globally placed cells cover least; legal placement
 then moves the logic out of its way. The stage (``flow/scripts/spares.tcl``,
 after scan stitching and before legal placement) fails if a group finds no
 free window. The spare cells are fixed in place from then on.
+
+.. figure:: images/layout.png
+   :width: 100%
+
+   Release 1.4 routed (run 21): SRAMs in grey, slices in orange, clock
+   trunks in green, spare groups in purple and drawn larger than they are.
 
 The grid gives 36 groups, 20 of them in the control region: 432 spare
 gates and 56 spare flops, or 1.6% of the 30,309 logic cells that synthesis
@@ -1129,8 +1140,11 @@ group, location) from the routed database into ``doc/spare_cells.rst``. The
 cell table counts spare cells as a class of their own and gives the placed
 cells with and without them. The layout picture marks each group in purple.
 The floorplan check (``make check-floorplan``, group ``spares``) checks that
-every spare cell is fixed, kept, tied within its group, its outputs open, and
-clear of the halos, the slice arrays and the pin channels.
+every spare cell is fixed, kept, tied within its group, its outputs open, a
+spare flop's clock on a leaf of the ``clk`` tree once the tree is built, and
+clear of the halos, the slice arrays and the pin channels, and that the
+layout holds exactly the cells, masters and places that the spare stage
+listed.
 
 Clock tree
 ----------

@@ -234,4 +234,24 @@ routed, extracted figures are 2.440 ns and 0.449 ns.
 Runs 22 to 25
 -------------
 
-@@RUN22_25@@
+Run 22: ``signoff run signoff/mps.toml --release -D
+build=/var/cache/run21/mps/build/flow`` in the main checkout, with run 21's
+recorded figures in ``runs/signoff.csv`` (the rows of 1.3's ECO sign-off
+removed, since its configuration has left main): ``SIGNOFF PASS mps: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, with ``lock`` 3
+of 3 and ``record`` 20 of 20, in 1,292 s.
+
+Run 23: the kit's extra DRC rules (``signoff/mps_drc_extra.toml --only
+drc``, the command of ``make eco-drc-extra`` at ``v1.3``) on release 1.3's
+GDS, built by run 16's clone of ``51190e3``, at 4 threads: ``PASS drc 3 of
+3 items passed`` (862 rules, 0 markers; the GDS against the database: 0
+shapes missing, 0 cells differ) in 11,031 s. The previous session's run of
+the same command on development build 4's GDS, whose DEF is run 16's byte
+for byte, had also ended with ``PASS drc`` (11,747 s).
+
+Run 24: the same command on release 1.4's GDS, at 3 threads, started at
+07:18 on run 20's GDS (copied with its database, DEF and netlists to a
+folder of its own), whose geometry a KLayout ``LayoutDiff`` found identical
+to run 21's. It had not ended when this was written: 8 of its 9 parts had
+written their reports.
+

@@ -223,7 +223,8 @@ the stage was not reached.
      - 0 (kit deck, main rules; router 0)
      - 2,268,998 core; 606,568 cells
    * - 22 release run on run 21's database
-     - @@R22@@
+     - SIGNOFF PASS (release), 30 passed; lock 3 of 3,
+       record 20 of 20 (1,292 s)
      - as run 21
      - as run 21
      - as run 21
@@ -240,10 +241,10 @@ the stage was not reached.
      - 0 (extra rules)
      - not run
    * - 24 kit's extra DRC rules on release 1.4's GDS (run 20's layout)
-     - @@R24@@
+     - running (8 of 9 parts done when written)
      - not run
      - not run
      - not run
      - not run
-     - @@R24DRC@@
+     - no verdict yet
      - not run

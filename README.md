@@ -50,7 +50,7 @@ release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 | SRAM clock lead | up to about 0.3 ns | 0.148 to 0.262 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
 | Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.105%, 0.091% | 0.098%, 0.087% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | @@DRCX14@@ | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
+| Kit's extra DRC rules (`make drc-extra`) | clean | running on run 20's GDS (same geometry as run 21's), no verdict yet (run 24) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same | same |
 | Scan chains on `clk` | balanced, within one flop | 532 flops in each of chains 0 to 7; spare flops in none | 530 or 531, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
@@ -58,12 +58,13 @@ release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 
 ## Closed and open
 
-Release 1.4 is **signed off** @@RELSTATE@@: run 21 rebuilt the block from a
+Release 1.4 is **signed off**: run 21 rebuilt the block from a
 clean checkout of `4610f0a` in one `make signoff` (69 minutes at
 8 threads after `.ci/run` had built it up to placement), which gave
 `SIGNOFF PASS mps` (28 passed) with both power goals and the outline
 goal met. The release run on its database (run 22, `signoff run
-signoff/mps.toml --release`) gave @@RELEASE@@. The project's own checks on
+signoff/mps.toml --release`) gave `SIGNOFF PASS mps: 30 passed`, with `lock` (3 of 3) and `record` (20 of 20)
+passing too. The project's own checks on
 run 21's database: scan shift through every chain, four-state simulation, the floorplan, scan and spare-cell checks, the slice check and the cancel unit's bench passed; the clock report failed in the tree stage's estimate (below), while its routed report passed.
 
 Release 1.3 (run 16, commit `51190e3`, tag `v1.3` on `c14d3b0`, release run
@@ -127,7 +128,9 @@ Open and weak points:
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
-@@DRCOPEN@@
+- The kit's extra DRC rules on release 1.4's GDS (run 24, on run 20's GDS,
+  whose geometry a `LayoutDiff` found identical to run 21's) had no verdict
+  when this was written; 8 of 9 parts had written their reports.
 
 ## Release 1.4
 
@@ -189,7 +192,7 @@ THREADS=8`; the views appear in `build/flow/views`, the spare-cell list with
 `make spare-list RUN=...`. Run 21 built commit `4610f0a`, and the commits up
 to the tag change only documents, run records, report scripts (cell table,
 power table, spare list), the ECO edit stage (which `make signoff` does not
-run) and `runs/signoff.csv`. @@RUN25@@ Each earlier release is rebuilt the
+run) and `runs/signoff.csv`. Each earlier release is rebuilt the
 same way from its own tag (`v1.3`, `v1.2`, `v1.1`, `v1.0`), as its section
 below says; `v1.3`'s `make signoff` rebuilds release 1.2 and then builds
 and signs off the ECO on it.
