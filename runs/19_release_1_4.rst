@@ -249,9 +249,10 @@ shapes missing, 0 cells differ) in 11,031 s. The previous session's run of
 the same command on development build 4's GDS, whose DEF is run 16's byte
 for byte, had also ended with ``PASS drc`` (11,747 s).
 
-Run 24: the same command on release 1.4's GDS, at 3 threads, started at
-07:18 on run 20's GDS (copied with its database, DEF and netlists to a
-folder of its own), whose geometry a KLayout ``LayoutDiff`` found identical
-to run 21's. It had not ended when this was written: 8 of its 9 parts had
-written their reports.
+Run 24: the same command on release 1.4's GDS, at 3 threads, on run 20's
+GDS (copied with its database, DEF and netlists to a folder of its own),
+whose geometry a KLayout ``LayoutDiff`` found identical to run 21's: ``PASS
+drc 3 of 3 items passed`` (862 rules, 0 markers; 0 shapes missing, 0 cells
+differ) in 10,124 s. The SRAMs are black boxes to the deck, and density was
+not checked.
 

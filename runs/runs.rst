@@ -241,10 +241,11 @@ the stage was not reached.
      - 0 (extra rules)
      - not run
    * - 24 kit's extra DRC rules on release 1.4's GDS (run 20's layout)
-     - running (8 of 9 parts done when written)
+     - drc: PASS, 3 of 3 items, 0 markers (10,124 s at
+       3 threads)
      - not run
      - not run
      - not run
      - not run
-     - no verdict yet
+     - 0 (extra rules)
      - not run

@@ -50,7 +50,7 @@ release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 | SRAM clock lead | up to about 0.3 ns | 0.148 to 0.262 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
 | Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.105%, 0.091% | 0.098%, 0.087% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | running on run 20's GDS (same geometry as run 21's), no verdict yet (run 24) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
+| Kit's extra DRC rules (`make drc-extra`) | clean | PASS, 0 markers (run 24, on run 20's GDS, the same geometry as run 21's) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same | same |
 | Scan chains on `clk` | balanced, within one flop | 532 flops in each of chains 0 to 7; spare flops in none | 530 or 531, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
@@ -129,9 +129,10 @@ Open and weak points:
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
-- The kit's extra DRC rules on release 1.4's GDS (run 24, on run 20's GDS,
-  whose geometry a `LayoutDiff` found identical to run 21's) had no verdict
-  when this was written; 8 of 9 parts had written their reports.
+- The kit's extra DRC rules ran on run 20's GDS (run 24), not on run 21's
+  file itself. The two DEFs differ in one spare flop's placement status
+  alone, and a KLayout `LayoutDiff` found the two GDS files' geometry
+  identical.
 
 ## Release 1.4
 
