@@ -34,10 +34,11 @@ all: place
 
 # Content stamps
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when they change, so a stage
-# reruns on new content and never on a new date alone.
+# reruns on new content and never on a new date alone. Only the digests are hashed, not the
+# files' paths, so a checkout laid anew in another folder keeps its stages.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -486,6 +486,10 @@ legalize
 # pad of a branch adds less than the later ones, because it sharpens the edge at the branch's
 # first buffer, so each round adds at most three pads and measures every branch again.
 set macro_lead 0.25
+# No pad takes a branch's latest sink past the ceiling: the specification's insertion delay of
+# 2.7 ns over every sink, less 0.05 ns for the timing repair and legalization that follow. A
+# branch wider than the rest then ends with its middle a little earlier than the target.
+set insertion_ceiling 2.65
 set pad_cell [dict get $level_cell pad]
 set pad_count 0
 proc measure_branches {} {
@@ -518,6 +522,7 @@ set unit {}
 set added {}
 for {set round 0} {$round < 10} {incr round} {
   set measured [measure_branches]
+  set capped {}
   set middles [dict map {name figures} $measured {
     lassign $figures low high
     expr {($low + $high) / 2}
@@ -555,6 +560,11 @@ for {set round 0} {$round < 10} {incr round} {
     }
     set step_delay [expr {[dict exists $unit $name] ? [dict get $unit $name] : 0.1}]
     set pads [expr {min(3, int(floor(($target - $middle) / $step_delay + 0.5)))}]
+    set high [lindex [dict get $measured $name] 1]
+    while {$pads > 0 && $high + $pads * $step_delay > $insertion_ceiling} {
+      incr pads -1
+      dict incr capped $name
+    }
     for {set index 0} {$index < $pads} {incr index} {
       add_pad $name
     }
@@ -571,6 +581,10 @@ if {$added ne {}} {
 
 note [format "balance: %d pad buffers in %d rounds, register mean %.3f ns at the slow corner, SRAM lead %.2f ns" \
   $pad_count $round $register_mean $macro_lead]
+dict for {name count} $capped {
+  note [format "  %-14s %d pads short of the target in the last round, held at the ceiling of %.2f ns" \
+    $name $count $insertion_ceiling]
+}
 dict for {name figures} $measured {
   lassign $figures low high total count
   note [format "  %-14s %-9s %5d sinks  %.3f to %.3f ns" $name [dict get $branches $name kind] $count $low $high]
