@@ -13,8 +13,8 @@ specified in *Saltpeter-MPS interface*, and the design with its budgets in
 Views
 -----
 
-The views of release 1.4 come from run 21, one ``make signoff`` in a clean
-clone of commit ``4610f0a`` (``SIGNOFF PASS``). They are in
+The views of release 1.4 come from run 26, one ``make signoff`` in a clean
+clone of commit ``c5475a1`` (``SIGNOFF PASS``). They are in
 ``build/flow/views``. Every table in these notes is written from those views,
 the final clock report and the scan chain listing by
 ``flow/integration_tables.py`` (``make integration-tables``). The script
@@ -74,12 +74,12 @@ register and port behaves as in 1.3. What changes for integration:
   ``make compare-lef OLD_LEF=...`` compares 1.4's abstract with 1.3's and
   finds no difference. The supply straps are the same in number and layer.
 * Every cell was placed and routed again, so the netlist, the GDS, the SPEF
-  and the timing models are new. The port figures move by up to 0.26 ns on
-  ``clk`` (``rpt_ready`` setup at the slow corner, 0.331 to 0.588 ns against
-  at most 2.237 ns) and 0.47 ns on ``ring_clk`` (the ring output's latest
-  clock to output, 3.104 to 2.635 ns against at most 24.479 ns), each within
-  its budget (`Port timing`_). The register mean of ``clk`` is 0.064 ns
-  later at the slow corner.
+  and the timing models are new. The port figures move by up to 0.28 ns on
+  ``clk`` (``rpt_ready`` setup at the slow corner, 0.331 to 0.607 ns against
+  at most 2.281 ns) and 0.48 ns on ``ring_clk`` (the ring output's latest
+  clock to output, 3.104 to 2.622 ns against at most 24.469 ns), each within
+  its budget (`Port timing`_). The mean clock arrival at the registers of
+  ``clk`` at the slow corner is 2.239 ns against 2.220 ns in 1.3.
 * The scan chains were stitched again: the nine flops that 1.3 had added to
   chain 6 now sit in the chains by location, and the eight chains on ``clk``
   are within one flop of each other again (532 flops each). Scan patterns for 1.4
@@ -443,7 +443,7 @@ while it shifts. The scan ports have half the shift period (20 ns) each way.
    :end-before: .. end scan
 
 The scan shift simulation (``tests/scan/run.sh``) on release 1.4's netlist of
-run 21 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
+run 26 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
 nine chains, as it did on the netlists of releases 1.2 and 1.3. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
 SRAM arrays are tested only by functional access over the ring and the ports.
 
@@ -451,10 +451,10 @@ Power
 -----
 
 In the testbench's sustained workload (four users, standard slots, full
-windows and ``rpt_ready`` high), release 1.4 in run 21 gives 12.09 mW for one
-copy at the typical corner (1.20 V, 25 C), of which 4.54 mW is in the clock
-network, 5.25 mW in the registers, 1.46 mW in the other logic and 0.83 mW in
-the SRAMs. The six copies draw six times that, 72.5 mW. Release 1.3 drew
+windows and ``rpt_ready`` high), release 1.4 in run 26 gives 12.06 mW for one
+copy at the typical corner (1.20 V, 25 C), of which 4.51 mW is in the clock
+network, 5.26 mW in the registers, 1.46 mW in the other logic and 0.83 mW in
+the SRAMs. The six copies draw six times that, 72.4 mW. Release 1.3 drew
 11.55 mW (run 16); the difference is mostly the spare flops, which sit on
 leaves of the free-running stripes and are clocked in every cycle
 (0.28 mW in the flops themselves, and more in the leaves that drive

@@ -883,8 +883,8 @@ scan chains by clock gate, which took the hold cells from 1,439 (run 09) to
      -
 
 Release 1.4 adds 668 spare cells (see `Spare cells`_), which the cell table
-counts as a class of their own: 38,257 placed cells with them and 37,589
-without them in run 21.
+counts as a class of their own: 38,242 placed cells with them and 37,574
+without them in run 26.
 
 Synthesis itself leaves 9,243 buffers in the netlist, and the floorplan stage
 removes every one of them before any other cell is added. Most of the
@@ -1019,13 +1019,13 @@ free window. The spare cells are fixed in place from then on.
 .. figure:: images/layout.png
    :width: 100%
 
-   Release 1.4 routed (run 21): SRAMs in grey, slices in orange, clock
+   Release 1.4 routed (run 26): SRAMs in grey, slices in orange, clock
    trunks in green, spare groups in purple and drawn larger than they are.
 
 The grid gives 36 groups, 20 of them in the control region: 432 spare
 gates and 56 spare flops, or 1.6% of the 30,309 logic cells that synthesis
 gives, and 180 tie cells (144 tie-low, 36 tie-high), 668 placed cells in all
-(run 21, release 1.4).
+(run 26, release 1.4).
 
 Pitch
 ~~~~~
@@ -1096,7 +1096,7 @@ fixes are less likely, twice that pitch gives a detour of up to about 330 um,
 1.02 ns) take such a fix, and those of the power unit (0.54 ns) do so except
 for their tightest 5%.
 
-``doc/spare_cells.rst`` gives the distances on the routed layout. In run 21
+``doc/spare_cells.rst`` gives the distances on the routed layout. In run 26
 the cells of the control units lie a median of 83 um, 95% of them within
 194 um and all within 301 um of a group's centre; the farthest lie outside
 the box of the dense region, which holds the middle 80% of those cells in
@@ -1115,8 +1115,8 @@ core reset tree's nets already drive eight loads near 20 of the 36 groups
 the group's buffer on the nearest reset net in place of one of that net's
 loads, and lets the buffer drive that load and the spare flop's
 ``RESET_B``: no net then exceeds eight loads, and the moved load's reset
-arrives one buffer later, well within the recovery slack (1.43 ns at the
-slow corner in run 21 for the core reset's worst path).
+arrives one buffer later, well within the recovery slack (1.69 ns at the
+slow corner in run 26 for the core reset's worst path).
 Outputs are open. The gates, the tie cells and their nets are kept from
 repair (``dont_touch``), so that no repair step removes, resizes or buffers
 them; each flop is kept the same way once the clock tree has reached it.
@@ -1127,9 +1127,9 @@ can neither add a buffer nor hang a ninth load on a leaf that already drives
 eight, and a flop moved onto an arbitrary leaf would move skew by a leaf's
 delay; a flop on its own leaf is clocked like its neighbours from the start.
 The cost is in the tree: 56 more sinks, counted in insertion delay, skew and
-clock power like any other. In run 21 the spare flops drew 0.28 mW in the
+clock power like any other. In run 26 the spare flops drew 0.28 mW in the
 workload (the power table's group of spare cells), and the clock network
-0.24 mW more than in release 1.3. A spare flop's ``SCE`` is tied low and its
+0.21 mW more than in release 1.3. A spare flop's ``SCE`` is tied low and its
 output is open, so it is in no scan chain, and the chains stay balanced.
 
 Record

@@ -1,4 +1,4 @@
-Runs 19 to 25: release 1.4, a new base with spare cells
+Runs 19 to 29: release 1.4, a new base with spare cells
 ========================================================
 
 Release 1.4 is the next all-layer base of the block. Release 1.3's change
@@ -6,9 +6,12 @@ moves from patches into the sources, and spare cells are designed into the
 floorplan and the flow (*Saltpeter-MPS specification*, section Spare cells),
 so that the next fix can be made in the metal layers alone. This record
 gives the fold, the development build and what its sign-off showed, run 21
-(one ``make signoff`` in a clean clone of one commit), the release run, the
-kit's extra DRC rules on the layouts of 1.3 and 1.4, and the figures against
-release 1.3 (run 16).
+(the first candidate, one ``make signoff`` in a clean clone of one commit,
+whose own clock report failed at the tree stage), the fix of the tree's
+balance, run 26 (the release, one ``make signoff`` in a clean clone of
+``c5475a1``), the release run, the rebuild from the tag, the kit's extra DRC
+rules on the layouts of 1.3 and 1.4, and the figures against release 1.3
+(run 16).
 
 The fold
 --------
@@ -81,8 +84,8 @@ Run 20 continued run 19's clone from placement with the spare stage
   the flow's estimate on the unrouted tree; the routed, extracted report
   gave 2.440 ns and 0.449 ns of skew (see below, Tree-stage estimate).
 
-Run 21: release 1.4 from a clean clone
---------------------------------------
+Run 21: the first candidate from a clean clone
+----------------------------------------------
 
 A clean clone of ``4610f0a`` into an empty folder, ``.ci/run`` with an empty
 home folder (``CI PASS`` in 560 s), then ``make signoff THREADS=8`` in the
@@ -124,115 +127,236 @@ run 21's databases with the report scripts of ``524ae31``, which add the
 utilization rows and the spare groups of the power table; the layout stages
 did not run again.
 
+The tree's balance
+------------------
+
+Run 21's tree stage failed the project's clock report by 4 ps, and a
+release needs every own check to pass, so the tree was fixed before the
+release.
+
+*Cause, read from run 21's tree stage log.* The balance step brings the
+middle of every branch of registers (midway between its earliest and latest
+sink) to the latest branch before any pad, and the SRAMs to a fixed lead on
+the registers' mean. Before the pads the latest branch was the report
+queue's gate (``u_report.u_queue_gate``, 192 registers, behind
+``clk_trunk_36``) at 2.559 ns, against 2.485 ns for 1.3's latest branch; its
+chain is as long as in 1.3 (1,271 to 1,724 um in x), but the tree builder
+gave it another leaf tree (four branches at the first level against eight).
+The wide stripes of free-running registers spread over up to 0.25 ns (the
+widest, ``clk_trunk_27``, 492 registers, 2.471 to 2.704 ns after the pads),
+and the pads, which round to the nearest step, took their middles to about
+2.59 ns, so that their latest sinks passed 2.7 ns. To see whether the spare
+flops set the target, the tree stage was run on run 20's placed database
+with the 56 spare flops' clocks disconnected: the latest branch was the
+report queue's gate again at 2.559 ns, and the estimate 2.703 ns. The spare
+flops are therefore not the cause, and they stay on the tree.
+
+*Fix, in* ``c5475a1``. No pad may take a branch's latest sink past a
+ceiling of 2.65 ns, the specification's 2.7 ns less 0.05 ns for the timing
+repair and legalization that follow the balance
+(``flow/scripts/cts.tcl``, section Balance). A branch wider than the rest
+then ends with its middle a little earlier than the target, and the stage
+notes each branch that the ceiling held. The tree stage alone, run at 4
+threads on the placed database of run 25 (the same as run 21's), gave the
+estimate ``PASS insertion delay of clk: 2.639 ns`` and ``PASS skew of clk:
+0.353 ns``; the whole flow then ran in run 26. In run 26 the ceiling held
+eight branches one pad short in the last round (``clk_trunk_11``, 27, 29,
+30, 32, 33, 34, 35), the balance placed 152 pads against 161, and the
+registers' mean in the tree stage's estimate came out at 2.545 ns against
+2.595 ns.
+
+This is the first attempt at the item, and it met the limit; no other fix
+was tried.
+
+Run 25: the first candidate rebuilt
+-----------------------------------
+
+The previous session's clean rebuild of the first candidate's tag commit
+was cut off with the machine. Run 25 repeated it on a new machine: a clean
+clone of ``91bba58`` into an empty folder, ``.ci/run`` with an empty home
+folder (``CI PASS`` in 629 s), then ``make signoff THREADS=8`` (4,131 s).
+It gave ``SIGNOFF PASS mps: 28 passed``, every recorded figure of run 21 in
+``runs/signoff.csv`` (18 of 18, to the file's six digits), and the same own
+checks as run 21, with the same miss (``FAIL insertion delay of clk: 2.704
+ns``). Run 21's database is gone with the old machine, so its DEF was not
+compared. Run 25's database was kept to read the paths against run 26's.
+
+Run 26: release 1.4 from a clean clone
+--------------------------------------
+
+A clean clone of ``c5475a1`` into an empty folder, ``.ci/run`` with an
+empty home folder (``CI PASS`` in 582 s), then ``make signoff THREADS=8``
+in the same clone: 4,148 s (69 minutes). A first start of this run was
+stopped by hand and the folder cleared, because the stopped script's CI was
+still running in it and broke the second start's CI.
+
+.. code-block:: text
+
+   SIGNOFF PASS mps: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   OWN PASS tests/scan/run.sh .../build/flow/6_final.odb        (SCAN PASS, nine chains)
+   OWN PASS tests/fourstate/run.sh
+   OWN PASS make check-floorplan CHECK_INPUT=.../6_final.odb     (spares group included)
+   PASS insertion delay of clk: 2.639 ns, at most 2.700 ns       (tree stage, estimate)
+   PASS skew of clk: 0.353 ns, at most 0.600 ns
+   PASS insertion delay of clk: 2.352 ns, at most 2.700 ns       (routed, extracted)
+   PASS skew of clk: 0.452 ns, at most 0.600 ns
+   OWN PASS make clock-report
+   OWN PASS make slice-check
+   OWN PASS make unit-cancel
+   own checks: 0 failed
+
+The run's ``--record`` rewrote ``runs/signoff.csv`` in the clone; that file
+is the committed one. The cell table (``runs/26/cell_table.rst``), the worst
+endpoints, the congestion summary, the power table
+(``runs/26/power_release_1_4.rst``), the final clock report
+(``runs/26/clock_report_final.txt``), the layout picture, the spare-cell
+list (``doc/spare_cells.rst``, ``make spare-list RUN="run 26"``) and the
+integration tables (``make integration-tables RUN="run 26"``) come from run
+26's build; the last two ran in its clone after the run.
+
+Pins and outline against release 1.3: release 1.3's abstract was not
+rebuilt here (its database is gone with the old machine), so a clone of the
+tag ``v1.3`` was built up to its power grid (``make pdn``, the stage after
+which no stage of 1.2 or of 1.3's ECO moves a pin; the ECO's sign-off held
+ports, pins and outline frozen), and ``write_abstract_lef`` wrote its
+abstract. ``flow/compare_lef.py`` on that abstract and run 26's
+``views/mps.lef``: ``compare_lef: same outline 1915.2 x 1205.82 um, 161
+pins (159 signal) with the same shapes, and the same signal pin order on
+every edge``. Run 26's ``mps.lef`` is byte for byte run 25's, and run 21's
+``make compare-lef`` against run 16's released ``mps.lef`` had printed the
+same line.
+
 Against release 1.3
 -------------------
 
-Release 1.3's figures are those of its ECO sign-off in run 16.
+Release 1.3's figures are those of its ECO sign-off in run 16; run 21, the
+first candidate, is beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.3, run 16
-     - Release 1.4, run 21
+     - First candidate, run 21
+     - Release 1.4, run 26
    * - Setup, func, slow / typical / fast (ns)
      - +0.333 / +2.760 / +3.391
      - +0.283 / +2.603 / +3.300
+     - +0.372 / +2.621 / +3.314
    * - Setup, shift, slow / typical / fast (ns)
      - +13.720 / +16.311 / +17.747
      - +13.343 / +16.081 / +17.584
+     - +13.049 / +15.916 / +17.494
    * - Hold, func, slow / typical / fast (ns)
      - +0.304 / +0.166 / +0.084
      - +0.239 / +0.155 / +0.082
+     - +0.252 / +0.163 / +0.055
    * - Hold, shift, slow / typical / fast (ns)
      - +0.304 / +0.166 / +0.084
      - +0.239 / +0.155 / +0.082
+     - +0.252 / +0.163 / +0.055
    * - Placed cells
      - 37,568
      - 38,257 (37,589 without the 668 spare cells)
+     - 38,242 (37,574 without the 668 spare cells)
    * - Logic cells (synthesis)
+     - 30,309
      - 30,309
      - 30,309
    * - Utilization (cells and SRAMs over the core)
      - 54.9%
      - 55.3% (54.9% without the spare cells)
+     - 55.2% (54.9% without the spare cells)
    * - Wire length
      - 2.183 m
      - 2.187 m
+     - 2.186 m
    * - Power, workload, typical corner
-     - 11.55 mW (clock 4.30, registers 4.98, logic 1.44, SRAMs 0.83)
-     - 12.09 mW (clock 4.54, registers 5.25, logic 1.46, SRAMs 0.83)
-   * - Spare flops' power
-     - none
-     - 0.28 mW (56 flops)
+     - 11.55 mW (clock 4.30)
+     - 12.09 mW (clock 4.54)
+     - 12.06 mW (clock 4.51; spare flops 0.28)
    * - Insertion delay, skew, clk, slow (routed)
      - 2.357 ns, 0.437 ns
      - 2.440 ns, 0.449 ns
+     - 2.352 ns, 0.452 ns
+   * - Tree-stage estimate, clk, slow
+     - not read here
+     - 2.704 ns (miss), 0.356 ns
+     - 2.639 ns, 0.353 ns
    * - Register mean of clk, slow / fast
      - 2.220 / 0.932 ns (sign-off's clock arrival)
-     - 2.284 / 0.960 ns
+     - 2.283 / 0.960 ns (clock report, all sinks)
+     - 2.239 / 0.940 ns (clock report, all sinks)
    * - SRAM clock lead, slow
      - 0.111 to 0.300 ns
      - 0.148 to 0.262 ns
+     - 0.138 to 0.214 ns
    * - Static drop, VDD / VSS
      - 0.105% / 0.091%
+     - 0.102% / 0.087%
      - 0.102% / 0.087%
    * - Chains on clk
      - 530 or 531, chain 6 540
      - 532 each
+     - 532 each
    * - DRC, LVS, antennas
      - 0, 12 of 12, 0
      - 0, 12 of 12, 0
+     - 0, 12 of 12, 0
 
-Margins lost by more than 0.05 ns, read from the paths:
+Placed cells by class at route in run 26 (``runs/26/cell_table.rst``):
+registers 4,412, clock gates 26, logic 21,897, inverters 3,974, tie cells
+890, antenna cells 53, electrical repair 3,903, timing repair 63, hold
+repair 636, port buffers 149, SRAM output buffers 36, clock tree 1,535 and
+spare cells 668. Against run 21: 13 fewer hold repair cells, 9 fewer clock
+tree cells (the pads that the ceiling left out), 9 more timing repair
+cells, and one antenna cell and one electrical repair buffer fewer.
 
-* Hold at the slow corner, +0.304 to +0.239 ns. The worst endpoint is now
-  ``u_sb0.u_macro/A_DIN[60]`` from ``u_capture.sb_din[60]``, which had
-  +0.547 ns in 1.3. The sample buffer's clock arrives 0.164 ns later
-  (2.204 against 2.041 ns, late arrival at its pin), while its data
-  register's clock arrives 0.034 ns earlier (2.225 against 2.259 ns). The
-  tree balances every SRAM to a fixed lead on the registers' mean, and that
-  mean came out later (below). The fast corner, where hold binds, moved by
-  0.002 ns.
-* Setup at the typical and fast corners, +2.760 to +2.603 and +3.391 to
-  +3.300 ns. Both are ``rpt_ready`` into ``u_report.record_count[2]``. The
+Margins lost by more than 0.05 ns against 1.3, read from the paths. The
+release 1.3 side of each was read on run 16's database in the previous
+analysis of run 21; run 26's and run 25's (the same layout as run 21's)
+paths were read here from the sign-off run's own libraries, SPEF and SDC,
+one corner at a time.
+
+* Setup in shift, +13.720 to +13.049 ns at the slow corner (0.671 ns), and
+  less at the others. The path is ``rst_n`` through the test bypass to
+  ``u_power.prof_men[3]``, under its 20 ns maximum delay. Against 1.3 its
+  buffer tree, built again by electrical repair on the new placement, has
+  three more stages (run 21: 6.334 against 5.955 ns of arrival). Against
+  run 21 the last NOR (``_69170_``) is ``sg13g2_nor2_1`` where run 21 had
+  ``sg13g2_nor2_2``, and it drives 71.9 fF in 0.775 against 0.440 ns: the
+  repair after the tree sized it differently, since nothing repairs this
+  path, which has 13 ns to spare.
+* Setup at the typical and fast corners, +2.760 to +2.621 and +3.391 to
+  +3.314 ns. Both are ``rpt_ready`` into ``u_report.record_count[2]``. The
   input's logic is one level deeper in the new synthesis (1.3's netlist was
   1.2's with the ECO's gates; 1.4's is the folded RTL synthesized whole) and
-  its first NAND drives 44.8 fF against 28.3 fF: the data path takes
-  1.446 ns against 1.304 ns at the typical corner. The input delay counts
-  from a reference register whose clock is 0.044 ns later, and the capture
-  clock is 0.029 ns later.
-* Setup at the slow corner, +0.333 to +0.283 ns (0.050 ns). The worst path
-  stays in ``u_power.take_pair[1]`` to ``u_power.queue``, now to bit 47 of
-  entry 2; both clocks arrive about 0.15 ns later than in 1.3.
-* Setup in shift, +13.720 to +13.343 ns at the slow corner, and less at the
-  others. The path is ``rst_n`` through the test bypass to
-  ``u_power.prof_men``; its buffer tree, built again by electrical repair
-  on the new placement, has three more stages (6.334 against 5.955 ns).
+  its first NAND drives 44.8 fF against 28.3 fF (run 21's reading: 1.446 ns
+  of data path against 1.304 ns at the typical corner). Run 26's arrival is
+  6.840 ns against run 25's 6.857 ns, with the same capture clock.
+* Hold at the slow corner, +0.304 to +0.252 ns. The worst endpoint is
+  ``u_sb0.u_macro/A_DIN[60]`` from ``u_capture.sb_din[60]``, which had
+  +0.547 ns in 1.3. The tree balances every SRAM to a fixed lead on the
+  registers' mean, so that the sample buffer's clock is later against its
+  data register than in 1.3. In run 26 the memory's clock arrives at 2.207
+  ns and the register's at 2.029 ns (early arrival at the slow corner), in
+  run 25 at 2.204 and 2.013 ns.
 
-Tree-stage estimate
--------------------
+Setup at the slow corner gained 0.039 ns against 1.3 and 0.089 ns against
+run 21, on the same path (``u_power.take_pair[1]`` to ``u_power.queue``).
+Hold at the fast corner fell by 0.029 ns against 1.3 and 0.027 ns against
+run 21, less than 0.05 ns, but it is the smallest margin of the release:
+the worst endpoint is now ``u_tail.u_macro/A_ADDR[3]`` from
+``u_cancel.tail_addr[3]``. In run 26 the tail memory's clock has one pad
+fewer (nine against ten, 0.917 against 0.957 ns at its pin) because the
+registers' mean to which the SRAMs are led came out earlier, and hold repair
+put one delay cell on the address where run 25 has two (1.266 against 1.502
+ns of arrival); run 25's slack there is +0.256 ns. The flow repairs hold to
+0.10 ns in its own estimate after the tree, and sign-off reads +0.055 ns on
+the extracted layout.
 
-The later register mean comes from the balance step of the tree stage. Before
-the pads, the latest branch was the report queue's gate
-(``u_report.u_queue_gate``, 192 registers, behind ``clk_trunk_36``) at
-2.559 ns, against 2.485 ns for 1.3's latest branch; its chain is as long as
-in 1.3 (1,271 to 1,724 um in x), but the tree builder gave it another leaf
-tree (four branches at the first level against eight). The balance brings
-every branch's midpoint to that branch, so the register mean rose from
-2.526 to 2.595 ns in the tree stage's estimate, and the widest branch
-(``clk_trunk_27``, 492 registers, 2.471 to 2.704 ns) ends 4 ps above the
-limit. The stripes of free-running registers carry the spare flops (190 and
-183 sinks against 163 and 160) and came out about 0.05 ns later before the
-pads. To see whether they set the target, the tree stage was run on run
-20's placed database with the 56 spare flops' clocks disconnected: the
-latest branch was the report queue's gate again at 2.559 ns, and the
-estimate 2.703 ns. The spare flops are therefore not the cause, and they
-stay on the tree. No fix of the balance was tried in this release; the
-routed, extracted figures are 2.440 ns and 0.449 ns.
-
-Runs 22 to 25
--------------
+Runs 22 to 24 and 27 to 29
+--------------------------
 
 Run 22: ``signoff run signoff/mps.toml --release -D
 build=/var/cache/run21/mps/build/flow`` in the main checkout, with run 21's
@@ -256,3 +380,15 @@ drc 3 of 3 items passed`` (862 rules, 0 markers; 0 shapes missing, 0 cells
 differ) in 10,124 s. The SRAMs are black boxes to the deck, and density was
 not checked.
 
+
+Run 27: ``signoff run signoff/mps.toml --release -D
+build=/var/cache/run26/mps/build/flow --out ... -j 8`` in the main checkout,
+with run 26's recorded figures in ``runs/signoff.csv``: ``SIGNOFF PASS mps:
+30 passed; not applicable: frozen, rebuilt, levels, faults``, with ``lock``
+3 of 3 and ``record`` 20 of 20, in 1,549 s.
+
+Run 28 (a clone of the tag ``v1.4`` into an empty folder, followed through
+the README: ``.ci/run`` and ``make signoff THREADS=8``) and run 29 (the
+kit's extra DRC rules on run 26's GDS, at 4 threads, in a folder of its own)
+were running when the tag was made; their results are recorded after the
+tag.

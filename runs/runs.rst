@@ -249,3 +249,32 @@ the stage was not reached.
      - not run
      - 0 (extra rules)
      - not run
+   * - 25 clean clone of ``91bba58`` (first candidate of release 1.4),
+       ``.ci/run`` and ``make signoff THREADS=8``
+     - GDS, views, SIGNOFF PASS (28 passed); own checks 1 failed
+       (tree-stage clock estimate 2.704 ns), as run 21
+     - +0.283 (extracted, propagated clocks)
+     - 0.00
+     - +0.082 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 606,568 cells
+   * - 26 release 1.4 from a clean clone of ``c5475a1`` (tree balance
+       held to 2.65 ns)
+     - GDS, views, SIGNOFF PASS (28 passed); own checks 0 failed
+       (tree-stage clock estimate 2.639 ns)
+     - +0.372 (extracted, propagated clocks)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (kit deck, main rules; router 0)
+     - 2,268,998 core; 606,360 cells
+   * - 27 release run on run 26's database
+     - SIGNOFF PASS (release), 30 passed; lock 3 of 3,
+       record 20 of 20 (1,549 s)
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26

@@ -15,7 +15,7 @@ cells, so that the next fix can be made in the metal layers alone.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of release 1.4 from run 21 (`make reports`): sample buffers
+The routed block of release 1.4 from run 26 (`make reports`): sample buffers
 and profile memories in grey along the south and north edges, the tail memory
 at the east end, the TopMetal1 supply straps in yellow, the hand-placed clock
 trunks in green, the lane slices in orange on the west of the band and the
@@ -25,32 +25,32 @@ east half as elsewhere.
 
 ## Targets and results
 
-Figures come from run 21, one `make signoff THREADS=8` in a clean clone of
-commit `4610f0a`, after `.ci/run` in the same clone. Each row names its
+Figures come from run 26, one `make signoff THREADS=8` in a clean clone of
+commit `c5475a1`, after `.ci/run` in the same clone. Each row names its
 source; the record is `runs/19_release_1_4.rst`. Release 1.3 (run 16, its
 ECO sign-off), release 1.2 (run 12) and release 1.1 (run 09) are beside it;
 release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 
-| Target | Required | Release 1.4, run 21 | Release 1.3, run 16 | Release 1.2, run 12 | Release 1.1, run 09 |
+| Target | Required | Release 1.4, run 26 | Release 1.3, run 16 | Release 1.2, run 12 | Release 1.1, run 09 |
 |---|---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.283 ns func, +13.34 ns shift; TNS 0 | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.333, +13.72 | +0.276, +14.16 |
-| Hold, slow / typical / fast | slack >= 0 | +0.239 / +0.155 / +0.082 ns | +0.304 / +0.166 / +0.084 ns | +0.304 / +0.166 / +0.080 | +0.252 / +0.151 / +0.055 |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.372 ns func, +13.05 ns shift; TNS 0 | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.333, +13.72 | +0.276, +14.16 |
+| Hold, slow / typical / fast | slack >= 0 | +0.252 / +0.163 / +0.055 ns | +0.304 / +0.166 / +0.084 ns | +0.304 / +0.166 / +0.080 | +0.252 / +0.151 / +0.055 |
 | Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same | same | same |
 | Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same | same | same |
 | Cancel pass | at most 264 cycles | 263 | same | same | same |
 | Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | 12 of 12 (patched bench and cases) | 12 of 12 | 12 of 12 |
 | Clipped count in the search end record | as the interface | 2 in `saturation`, 0 and 2 in its second section, on the RTL and both netlists; 256 in the cancel unit's bench | same | field 0 | field 0 |
-| Power in the workload, typical corner | at most 20.0 mW | 12.09 mW | 11.55 mW | 11.54 mW | 11.58 mW |
-| Clock network power | at most 6.0 mW | 4.54 mW | 4.30 mW | 4.29 mW | 4.31 mW |
-| Placed cells | about 31,000 | 38,257, or 37,589 without the spare cells (30,309 logic cells) | 37,568 (30,309 logic cells) | 37,499 | 38,283 |
-| Spare cells | 1 to 2% of the logic cells, on a grid (specification, section Spare cells) | 668 in 36 groups: 432 gates and 56 flops (1.6% of the logic cells) and 180 tie cells; utilization 55.3%, 54.9% without them (cell table) | none | none | none |
-| Ports, pin shapes, pin order, outline | as release 1.3 | same as 1.3's (`make compare-lef`: outline 1915.2 x 1205.82 um, 161 pins, same shapes and order) | | same | same |
+| Power in the workload, typical corner | at most 20.0 mW | 12.06 mW | 11.55 mW | 11.54 mW | 11.58 mW |
+| Clock network power | at most 6.0 mW | 4.51 mW | 4.30 mW | 4.29 mW | 4.31 mW |
+| Placed cells | about 31,000 | 38,242, or 37,574 without the spare cells (30,309 logic cells) | 37,568 (30,309 logic cells) | 37,499 | 38,283 |
+| Spare cells | 1 to 2% of the logic cells, on a grid (specification, section Spare cells) | 668 in 36 groups: 432 gates and 56 flops (1.6% of the logic cells) and 180 tie cells; utilization 55.2%, 54.9% without them (cell table) | none | none | none |
+| Ports, pin shapes, pin order, outline | as release 1.3 | same as 1.3's (`flow/compare_lef.py` against the abstract of `v1.3`'s power grid stage: outline 1915.2 x 1205.82 um, 161 pins, same shapes and order) | | same | same |
 | Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same | same | same |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.440 ns, 0.449 ns (clock report, routed); 2.704 ns in the tree stage's estimate, a listed miss | 2.357 ns, 0.437 ns | 2.357 ns, 0.439 ns | 2.341, 0.414 |
-| SRAM clock lead | up to about 0.3 ns | 0.148 to 0.262 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.352 ns, 0.452 ns (clock report, routed); 2.639 ns, 0.353 ns in the tree stage's estimate | 2.357 ns, 0.437 ns | 2.357 ns, 0.439 ns | 2.341, 0.414 |
+| SRAM clock lead | up to about 0.3 ns | 0.138 to 0.214 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
 | Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.105%, 0.091% | 0.098%, 0.087% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | PASS, 0 markers (run 24, on run 20's GDS, the same geometry as run 21's) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
+| Kit's extra DRC rules (`make drc-extra`) | clean | run 29 on run 26's GDS (started at the tag; see the README on main) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same | same |
 | Scan chains on `clk` | balanced, within one flop | 532 flops in each of chains 0 to 7; spare flops in none | 530 or 531, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
@@ -58,14 +58,26 @@ release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 
 ## Closed and open
 
-Release 1.4 is **signed off**: run 21 rebuilt the block from a
-clean checkout of `4610f0a` in one `make signoff` (69 minutes at
+Release 1.4 is **signed off**: run 26 rebuilt the block from a
+clean checkout of `c5475a1` in one `make signoff` (69 minutes at
 8 threads after `.ci/run` had built it up to placement), which gave
 `SIGNOFF PASS mps` (28 passed) with both power goals and the outline
-goal met. The release run on its database (run 22, `signoff run
-signoff/mps.toml --release`) gave `SIGNOFF PASS mps: 30 passed`, with `lock` (3 of 3) and `record` (20 of 20)
-passing too. The project's own checks on
-run 21's database: scan shift through every chain, four-state simulation, the floorplan, scan and spare-cell checks, the slice check and the cancel unit's bench passed; the clock report failed in the tree stage's estimate (below), while its routed report passed.
+goal met, and every one of the project's own checks passed on its
+database: scan shift through every chain, four-state simulation, the
+floorplan, scan and spare-cell checks, the clock report (tree stage and
+routed), the slice check and the cancel unit's bench. The release run on its
+database (run 27, `signoff run signoff/mps.toml --release`) gave
+`SIGNOFF PASS mps: 30 passed`, with `lock` (3 of 3) and `record` (20 of 20)
+passing too. Run 28 (a clone of the tag `v1.4` followed through this README)
+and run 29 (the kit's extra DRC rules on run 26's GDS) were started at the
+tag; the README on main gives their results.
+
+The first candidate of 1.4 (run 21, commit `4610f0a`, rebuilt as run 25)
+had also passed sign-off, but its own clock report failed at the tree stage
+(2.704 ns of insertion delay in the flow's estimate against 2.7 ns). The
+tree's balance now holds every branch's latest sink to 2.65 ns
+(`runs/19_release_1_4.rst`, section The tree's balance), and run 26 is the
+release.
 
 Release 1.3 (run 16, commit `51190e3`, tag `v1.3` on `c14d3b0`, release run
 17), release 1.2 (run 12, commit `c8b35a8`, tag `v1.2` on `9223104`, release
@@ -87,17 +99,6 @@ spare-cell list (`doc/spare_cells.rst`), and the project's own checks, each
 seen to fail once on a bad input.
 
 Open and weak points:
-- The project's clock report fails at the tree stage: the flow's estimate
-  on the unrouted tree gives 2.704 ns of insertion delay against 2.7 ns
-  (`make clock-report`, run 21's own checks), while the routed, extracted
-  report gives 2.440 ns (0.449 ns of skew) and sign-off passes. The latest branch before
-  the pads is the report queue's gate (`u_report.u_queue_gate`, 192
-  registers), 0.107 ns later than in 1.3 with a different leaf tree, and
-  the balance brings every branch to it, so the widest branch
-  (`clk_trunk_27`, 492 registers) ends at 2.704 ns. With the spare flops'
-  clocks taken off the tree on the same placement the estimate was 2.703 ns,
-  so the spare flops are not the cause. No fix was tried; the item stays a
-  listed miss of the own checks (`runs/19_release_1_4.rst`).
 - No metal-only change has been made with the spare cells. The ECO stages in
   `flow/eco.mk` place new cells, so they change the base layers; a stage
   that maps a change onto spare cells and cuts their ties does not exist
@@ -112,12 +113,12 @@ Open and weak points:
   the group's buffer in place of one load of a reset net, because many reset
   nets near the groups already drive eight loads (review row S1).
 - Spare flops on the clock tree cost power: 0.28 mW in the flops and part
-  of the clock network's rise from 4.30 to 4.54 mW; leaves that carry
+  of the clock network's rise from 4.30 to 4.51 mW; leaves that carry
   spare flops are longer than others.
-- Placed cells are 38,257 (37,589 without the spare cells) against about 31,000. The 31,000 is what
+- Placed cells are 38,242 (37,574 without the spare cells) against about 31,000. The 31,000 is what
   synthesis gives at 8 lanes, and the layout stages add the rest (cell table
-  in `runs/21/cell_table.rst`): electrical repair buffers (about 3,900, of
-  which about 830 serve `scan_en`), clock tree cells, tie cells, hold cells
+  in `runs/26/cell_table.rst`): electrical repair buffers (3,903, of
+  which about 830 served `scan_en` when counted in run 21), clock tree cells, tie cells, hold cells
   and now 668 spare cells. Nothing was tried on the repair buffers.
 - Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
   (90, 93) are proven to change no output by unit proofs (`tests/formal`, in
@@ -129,10 +130,10 @@ Open and weak points:
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
-- The kit's extra DRC rules ran on run 20's GDS (run 24), not on run 21's
-  file itself. The two DEFs differ in one spare flop's placement status
-  alone, and a KLayout `LayoutDiff` found the two GDS files' geometry
-  identical.
+- Hold at the fast corner is +0.055 ns, the smallest margin of the
+  release, at the tail memory's address (`u_tail.u_macro/A_ADDR[3]`); the
+  flow repairs hold to 0.10 ns in its own estimate. No chip-level timing
+  has been run, and the block's place in a chip may cost some of it.
 
 ## Release 1.4
 
@@ -172,31 +173,30 @@ layout picture marks the groups, and the floorplan check's group `spares`
 checks their placement and connections (it fails on a layout without
 spare cells, in CI).
 
-**Against release 1.3 (run 16).** Setup at the slow corner is +0.283 ns
-against +0.333 ns, hold at the fast corner +0.082 against +0.084 ns. Placed
-cells go from 37,568 to 38,257 (37,589 without the 668 spare cells), the
-wire length from 2.183 to 2.187 m, power from 11.55 to 12.09 mW, of which
+**Against release 1.3 (run 16).** Setup at the slow corner is +0.372 ns
+against +0.333 ns, hold at the fast corner +0.055 against +0.084 ns. Placed
+cells go from 37,568 to 38,242 (37,574 without the 668 spare cells), the
+wire length from 2.183 to 2.186 m, power from 11.55 to 12.06 mW, of which
 0.28 mW in the spare flops, which the free-running stripes clock in every
-cycle, and the clock network's from 4.30 to 4.54 mW. Insertion delay and
-skew are 2.440 and 0.449 ns against 2.357 and 0.437 ns. The eight chains on
+cycle, and the clock network's from 4.30 to 4.51 mW. Insertion delay and
+skew are 2.352 and 0.452 ns against 2.357 and 0.437 ns. The eight chains on
 `clk` hold 532 flops each. The ports, pin shapes, pin order and outline are
 1.3's, so integration can swap the block in; the timing models' port
-figures move by up to 0.47 ns (the ring output's clock to output at the
-slow corner, 3.104 to 2.635 ns against at most 24.5 ns) and 0.26 ns on
-`clk` (`rpt_ready` setup, 0.331 to 0.588 ns against at most 2.237 ns),
-each within its budget (`doc/integration.rst`, section Port timing). The
-hold margin at the slow corner fell from +0.304 to +0.239 ns and the setup
-margin at the typical corner from +2.760 to +2.603 ns; their causes, read
-from the paths, are in `runs/19_release_1_4.rst`.
+figures move by up to 0.48 ns (the ring output's clock to output at the
+slow corner, 3.104 to 2.622 ns against at most 24.5 ns) and 0.28 ns on
+`clk` (`rpt_ready` setup, 0.331 to 0.607 ns against at most 2.281 ns),
+each within its budget (`doc/integration.rst`, section Port timing). Shift
+setup at the slow corner fell from +13.720 to +13.049 ns (a 20 ns maximum
+delay from `rst_n`), hold at the slow corner from +0.304 to +0.252 ns and
+setup at the typical corner from +2.760 to +2.621 ns; their causes, read
+from the paths, are in `runs/19_release_1_4.rst`, as is the cause of the
+smaller hold margin at the fast corner.
 
 **Rebuilding.** Release 1.4 is the annotated tag `v1.4`. To build it, clone
 the repository into an empty folder, check out `v1.4` and run `make signoff
 THREADS=8`; the views appear in `build/flow/views`, the spare-cell list with
-`make spare-list RUN=...`. Run 21 built commit `4610f0a`, and the commits up
-to the tag (`91bba58`) change only documents, run records, report scripts
-(cell table, power table), the floorplan check (the tighter spare-cell
-checks of review row S2, which passed on run 21's database when run by
-hand), the ECO edit stage (which `make signoff` does not run) and
+`make spare-list RUN=...`. Run 26 built commit `c5475a1`, and the commits up
+to the tag change only documents, run records, report excerpts and
 `runs/signoff.csv`. Each earlier release is rebuilt the
 same way from its own tag (`v1.3`, `v1.2`, `v1.1`, `v1.0`), as its section
 below says; `v1.3`'s `make signoff` rebuilds release 1.2 and then builds
@@ -341,7 +341,7 @@ Verilog, SymbiYosys, KLayout, z3 (the ECO's netlist difference,
 IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run` (about 10 minutes at 8
-threads on a clean clone; 560 s in run 21):
+threads on a clean clone; 582 s in run 26):
 
     make ci
 
@@ -363,7 +363,7 @@ layout stage, GDS, the hand-off views, the reports, the whole sign-off run
 with `--record`, the power breakdown of its power report
 (`build/flow/reports/power_table.rst`), and the project's own checks (scan
 shift, four-state simulation, floorplan, scan and spare-cell checks, clock
-report, slice check, the cancel unit's bench); 69 minutes at 8 threads in run 21 (4,132 s), after `.ci/run` had built the block up to placement. At `v1.3`, `make signoff` also built
+report, slice check, the cancel unit's bench); 69 minutes at 8 threads in run 26 (4,148 s), after `.ci/run` had built the block up to placement. At `v1.3`, `make signoff` also built
 and signed off the ECO of release 1.3 (119 minutes at 8 threads in run 16,
 after CI had built release 1.2 up to placement; the ECO's part took 47
 minutes).
