@@ -71,8 +71,10 @@ register and port behaves as in 1.3. What changes for integration:
 * The block carries spare cells for a later metal-only change (see `Spare
   cells and metal-only changes`_). They add 668 placed cells.
 * The ports, the pin shapes, the pin order and the outline are 1.3's:
-  ``make compare-lef OLD_LEF=...`` compares 1.4's abstract with 1.3's and
-  finds no difference. The supply straps are the same in number and layer.
+  ``flow/compare_lef.py`` (``make compare-lef OLD_LEF=...``) finds no
+  difference between 1.4's abstract and the abstract of a ``v1.3`` build's
+  power grid stage, after which no stage of 1.3 moves a pin (run 26 in
+  ``runs/19_release_1_4.rst``). The supply straps are the same in number and layer.
 * Every cell was placed and routed again, so the netlist, the GDS, the SPEF
   and the timing models are new. The port figures move by up to 0.28 ns on
   ``clk`` (``rpt_ready`` setup at the slow corner, 0.331 to 0.607 ns against

@@ -387,8 +387,19 @@ with run 26's recorded figures in ``runs/signoff.csv``: ``SIGNOFF PASS mps:
 30 passed; not applicable: frozen, rebuilt, levels, faults``, with ``lock``
 3 of 3 and ``record`` 20 of 20, in 1,549 s.
 
-Run 28 (a clone of the tag ``v1.4`` into an empty folder, followed through
-the README: ``.ci/run`` and ``make signoff THREADS=8``) and run 29 (the
-kit's extra DRC rules on run 26's GDS, at 4 threads, in a folder of its own)
-were running when the tag was made; their results are recorded after the
-tag.
+Run 28: a clone of the repository into an empty folder, ``git checkout
+v1.4`` (``4b97200``), then the README's steps: ``.ci/run`` with an empty
+home folder (``CI PASS`` in 707 s) and ``make signoff THREADS=8`` (3,949 s):
+``SIGNOFF PASS mps: 28 passed``, own checks 0 failed, with the same clock
+figures as run 26 (2.639 and 0.353 ns at the tree stage, 2.352 and 0.452 ns
+routed). The run's ``--record`` left ``runs/signoff.csv`` unchanged, so every
+recorded figure equals run 26's to the file's six digits. The routed DEF,
+``mps.lef``, ``mps_slow.lib``, ``mps_fast.lib``, ``mps_func.sdc``,
+``mps_shift.sdc`` and ``mps.v`` are byte for byte run 26's (sha256). The
+GDS files have the same 6,009,509 records, and the 277 that differ are the
+library's and the structures' header records, which hold the dates of
+writing.
+
+Run 29 (the kit's extra DRC rules on run 26's GDS, at 4 threads, in a
+folder of its own; its copy of the GDS has run 26's sha256) was running when
+the tag was made; its result is recorded below once it has ended.

@@ -278,3 +278,13 @@ the stage was not reached.
      - as run 26
      - as run 26
      - as run 26
+   * - 28 clone of the tag ``v1.4`` into an empty folder, ``.ci/run`` and
+       ``make signoff THREADS=8`` as the README says
+     - GDS, views, SIGNOFF PASS (28 passed); own checks 0 failed; DEF and
+       views byte for byte run 26's
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26

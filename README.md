@@ -50,7 +50,7 @@ release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 | SRAM clock lead | up to about 0.3 ns | 0.138 to 0.214 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
 | Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.105%, 0.091% | 0.098%, 0.087% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | run 29 on run 26's GDS (started at the tag; see the README on main) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
+| Kit's extra DRC rules (`make drc-extra`) | clean | run 29 on run 26's GDS: still running at this commit | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same | same |
 | Scan chains on `clk` | balanced, within one flop | 532 flops in each of chains 0 to 7; spare flops in none | 530 or 531, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
@@ -68,9 +68,12 @@ floorplan, scan and spare-cell checks, the clock report (tree stage and
 routed), the slice check and the cancel unit's bench. The release run on its
 database (run 27, `signoff run signoff/mps.toml --release`) gave
 `SIGNOFF PASS mps: 30 passed`, with `lock` (3 of 3) and `record` (20 of 20)
-passing too. Run 28 (a clone of the tag `v1.4` followed through this README)
-and run 29 (the kit's extra DRC rules on run 26's GDS) were started at the
-tag; the README on main gives their results.
+passing too. Run 28 cloned the repository into an empty folder, checked
+out the tag `v1.4` and followed this README: `.ci/run` passed with an empty
+home folder (707 s), and `make signoff` gave `SIGNOFF PASS` with every
+recorded figure, the routed DEF and the LEF, Liberty, SDC and netlist views
+byte for byte the same as run 26's (the GDS differs only in its header
+dates).
 
 The first candidate of 1.4 (run 21, commit `4610f0a`, rebuilt as run 25)
 had also passed sign-off, but its own clock report failed at the tree stage
@@ -197,7 +200,8 @@ the repository into an empty folder, check out `v1.4` and run `make signoff
 THREADS=8`; the views appear in `build/flow/views`, the spare-cell list with
 `make spare-list RUN=...`. Run 26 built commit `c5475a1`, and the commits up
 to the tag change only documents, run records, report excerpts and
-`runs/signoff.csv`. Each earlier release is rebuilt the
+`runs/signoff.csv`; the tag is on `4b97200`. Run 28 followed these steps
+from the tag (above). Each earlier release is rebuilt the
 same way from its own tag (`v1.3`, `v1.2`, `v1.1`, `v1.0`), as its section
 below says; `v1.3`'s `make signoff` rebuilds release 1.2 and then builds
 and signs off the ECO on it.
