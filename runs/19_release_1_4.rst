@@ -400,6 +400,12 @@ GDS files have the same 6,009,509 records, and the 277 that differ are the
 library's and the structures' header records, which hold the dates of
 writing.
 
-Run 29 (the kit's extra DRC rules on run 26's GDS, at 4 threads, in a
-folder of its own; its copy of the GDS has run 26's sha256) was running when
-the tag was made; its result is recorded below once it has ended.
+Run 29: the kit's extra DRC rules (``signoff run signoff/mps_drc_extra.toml
+--only drc -j 4 -D build=...``, the command of ``make drc-extra``) on
+release 1.4's GDS, run 26's ``6_final.gds`` copied with its database and
+netlist to a folder of its own (the copy's sha256 is run 26's): ``PASS drc
+3 of 3 items passed`` (862 rules; 0 items in each of the nine marker
+databases; the GDS against the database: 0 shapes missing, 0 cells differ)
+in 11,011 s. The SRAMs are black boxes to the deck, and density was not
+checked. This replaces run 24, which had run the same rules on the first
+candidate's layout.

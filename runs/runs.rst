@@ -288,3 +288,12 @@ the stage was not reached.
      - as run 26
      - as run 26
      - as run 26
+   * - 29 kit's extra DRC rules on release 1.4's GDS (run 26's layout)
+     - drc: PASS, 3 of 3 items, 0 markers (11,011 s at
+       4 threads)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra rules)
+     - not run

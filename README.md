@@ -50,7 +50,7 @@ release 1.0's figures are in `runs/06_clean_rebuild.rst`.
 | SRAM clock lead | up to about 0.3 ns | 0.138 to 0.214 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
 | Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.105%, 0.091% | 0.098%, 0.087% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | run 29 on run 26's GDS: still running at this commit | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
+| Kit's extra DRC rules (`make drc-extra`) | clean | PASS, 0 markers (run 29, on run 26's GDS; 862 rules, 11,011 s at 4 threads) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | same | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same | same |
 | Scan chains on `clk` | balanced, within one flop | 532 flops in each of chains 0 to 7; spare flops in none | 530 or 531, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
@@ -73,7 +73,8 @@ out the tag `v1.4` and followed this README: `.ci/run` passed with an empty
 home folder (707 s), and `make signoff` gave `SIGNOFF PASS` with every
 recorded figure, the routed DEF and the LEF, Liberty, SDC and netlist views
 byte for byte the same as run 26's (the GDS differs only in its header
-dates).
+dates). The kit's extra DRC rules passed with no marker on run 26's GDS
+(run 29), as they did on release 1.3's (run 23).
 
 The first candidate of 1.4 (run 21, commit `4610f0a`, rebuilt as run 25)
 had also passed sign-off, but its own clock report failed at the tree stage
