@@ -171,9 +171,11 @@ was tried.
 Run 25: the first candidate rebuilt
 -----------------------------------
 
-The previous session's clean rebuild of the first candidate's tag commit
-was cut off with the machine. Run 25 repeated it on a new machine: a clean
-clone of ``91bba58`` into an empty folder, ``.ci/run`` with an empty home
+A clean rebuild of the first candidate's documented commit ``91bba58``
+(run 21's ``4610f0a`` with documents, report scripts, the ECO edit stage and the tighter
+floorplan check of review row S2) had been started before and was cut off
+with its machine. Run 25 repeated it on a new machine: a clean clone of
+``91bba58`` into an empty folder, ``.ci/run`` with an empty home
 folder (``CI PASS`` in 629 s), then ``make signoff THREADS=8`` (4,131 s).
 It gave ``SIGNOFF PASS mps: 28 passed``, every recorded figure of run 21 in
 ``runs/signoff.csv`` (18 of 18, to the file's six digits), and the same own
