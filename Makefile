@@ -12,6 +12,9 @@ SDC ?= flow/mps_func.sdc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
+# A Python that imports the klayout module: the shell's python3 where it does, else the tools' own
+KLAYOUT_PYTHON ?= $(shell for python in python3 $(PYTHON_EXE); do $$python -c 'import klayout.db' 2>/dev/null && { echo $$python; break; }; done)
+
 B := $(abspath $(BUILD))
 export FLOW_HOME
 export MPS_BUILD := $(B)
@@ -137,7 +140,7 @@ clean:
 # Back end: clock tree, routing, GDS and hand-off views
 -include flow/backend.mk
 
-# Release 1.3: the ECO on the routed database
+# ECO stages on the released database
 -include flow/eco.mk
 
 # Continuous integration
@@ -155,7 +158,7 @@ ci-model:
 	python3 -m model.selftest
 	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
-	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit --exclude=lef
+	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit --exclude=lef --exclude=gds
 	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
 	python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/base.lef
 	! python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/moved_pin.lef > $(B)/compare_lef_wrong.log 2>&1 \
@@ -163,12 +166,22 @@ ci-model:
 	python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels.tsv $(B)/power_table_case.rst
 	! python3 flow/power_table.py tests/cases/power/instances.tsv tests/cases/power/levels_unknown_stage.tsv \
 	  $(B)/power_table_wrong.rst > $(B)/power_table_wrong.log 2>&1 || { echo "power table passed a missing stage"; exit 1; }
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "no Python here imports the klayout module"; exit 1; }
+	rm -rf $(B)/gds_cases && $(KLAYOUT_PYTHON) tests/cases/gds/make_cases.py $(B)/gds_cases
+	$(KLAYOUT_PYTHON) flow/compare_gds.py $(B)/gds_cases/base.gds $(B)/gds_cases/metal2_wire.gds --tech $(GDS_TECH) > $(B)/compare_gds_wire.log
+	grep -q '^compare_gds: PASS, masks to remake: Metal1, Via1, Metal2$$' $(B)/compare_gds_wire.log \
+	  || { echo "GDS comparison did not list the Metal2 wire's masks"; exit 1; }
+	! $(KLAYOUT_PYTHON) flow/compare_gds.py $(B)/gds_cases/base.gds $(B)/gds_cases/moved_cell.gds --tech $(GDS_TECH) \
+	  > $(B)/compare_gds_wrong.log 2>&1 || { echo "GDS comparison passed a moved cell"; exit 1; }
+	grep -q '^spare_inverter_0 .* moved$$' $(B)/compare_gds_wrong.log || { echo "GDS comparison did not name the moved cell"; exit 1; }
 
 ci-function:
 	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
 	! $(MAKE) --no-print-directory eco-src ECO_DIR=$(abspath build/eco_stale) ECO_PATCHES=tests/cases/eco/stale_context.patch \
 	  > $(B)/eco_stale.log 2>&1 || { echo "a patch with stale context was applied"; exit 1; }
 	$(MAKE) --no-print-directory unit-cancel
+	$(MAKE) --no-print-directory eco-cases
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench,coverage,mutants --out $(CI_OUT)/ci_eco_function -j $(THREADS)
 	tests/fourstate/run.sh
 	tests/formal/run.sh
 	! tests/formal/run.sh --fault > $(B)/formal_fault.log 2>&1 || { echo "a unit proof passed its fault task"; exit 1; }
@@ -183,13 +196,15 @@ ci-flow: place
 
 # Sign-off
 # Rebuilds every result that the configuration reads, runs the whole sign-off
-# and then the project's own checks. A miss stands in signoff/pending.
+# and then the project's own checks, for release 1.4 and then for the
+# metal-only ECO of release 1.5 on its layout. A miss stands in signoff/pending.
 .PHONY: signoff own-checks
 signoff: gds views reports
 	status=0; \
 	$(SIGNOFF) run signoff/mps.toml --record --out $(CI_OUT)/full -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Each check runs even when an earlier one fails, and the target fails if any did.

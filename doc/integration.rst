@@ -125,6 +125,11 @@ of Metal1 to Metal5 change. The spare cells are in no scan chain, and their
 outputs are open until a change uses them, so they do not show in any
 timing path or scan pattern of release 1.4.
 
+The change's GDS is compared with 1.4's by ``flow/compare_gds.py`` (``make
+compare-gds OLD=... NEW=... OUT=...``). Its table lists the layers that
+differ, which are the masks to remake, and it fails when a layer outside the
+metal stack or a cell's place differs.
+
 Release 1.3
 -----------
 

@@ -402,7 +402,9 @@ and writes to them are ignored. Reset values apply after a core reset.
      - R/W1C
      - 0
      - bit 0 ``OVERRUN``, sticky, cleared by writing 1; bit 1 ``SEARCHING``
-       (read only), set while the engine runs a window's dump and search
+       (read only), set while the engine runs a window's dump and search;
+       bit 2 ``CLIPPED`` (release 1.5), sticky, set when pass 0 of a search
+       reads a profile value of 2^24 - 1, cleared by writing 1
    * - 0x0010 + 4u
      - ``CODE_NUM[u]``
      - RW
@@ -426,7 +428,16 @@ and writes to them are ignored. Reset values apply after a core reset.
      - bits 15:0, the unsigned 0.16 tail at offset d
 
 A write that sets bits outside a field ignores them, and the limits above
-apply to the field's value. A write to ``USER_OFFSET[u]`` applies to restarts
+apply to the field's value.
+
+``STATUS.OVERRUN`` and ``STATUS.CLIPPED`` follow one rule. Each is set in the
+``clk`` cycle after its event and stays set until a write of 1 to its bit, and
+a write of 0 to the bit leaves it as it is. When the event and the clearing
+write fall in the same cycle, the bit stays set, so an event is never lost.
+A core reset clears both. ``CLIPPED`` tells firmware that some profile value
+clipped at 2^24 - 1 since the bit was last cleared, without parsing every
+search end record (whose power field gives the count of one search). Release
+1.4 and earlier read bit 2 as 0. A write to ``USER_OFFSET[u]`` applies to restarts
 from the second ``clk`` cycle after the core takes the write.
 
 Any other address, and a write to a read-only register, is answered with

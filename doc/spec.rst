@@ -399,7 +399,9 @@ in the idle state, so a user with no accepted segment, which goes from idle
 straight to its search end record, reports 0. A core reset clears it with the
 rest of the unit. Release 1.3 adds the counter by an ECO on release 1.2's
 routed database (see the integration notes), and release 1.2 sends 0 in this
-field.
+field. From release 1.5 the same compare also sets ``STATUS.CLIPPED``, a
+sticky bit that firmware can poll instead of parsing each search end record
+(interface document, section Registers).
 
 The tail memory ``u_tail`` holds the code-and-pulse power tail for offsets
 -128 to +127 half-chips as unsigned 0.16 values, loaded by firmware. The tail
@@ -1145,6 +1147,84 @@ spare flop's clock on a leaf of the ``clk`` tree once the tree is built, and
 clear of the halos, the slice arrays and the pin channels, and that the
 layout holds exactly the cells, masters and places that the spare stage
 listed.
+
+First metal-only change (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``STATUS.CLIPPED`` on release 1.4's routed layout with
+spare cells alone. In the RTL the cancel unit's compare ``clip_take``, which
+already counts the clipped hypotheses, goes out to the register file, and a
+flop there follows the overrun flag's form::
+
+  clipped_flag <= clip_take | (clipped_flag & ~(write_enable & select_status & host_wdata[2]));
+
+and drives bit 2 of the ``STATUS`` read data. The change is a patch in
+``eco/``, so main's sources stay release 1.4's and ``make`` still builds
+1.4. It moves into the sources with the next all-layer base.
+
+The ECO stage (``flow/scripts/eco_spare.tcl``, with the netlist difference in
+``flow/scripts/eco_patch.py``) compares the patched synthesis with 1.4's
+netlist and proves each match with z3. It finds one new register and one
+changed register pin, the ``D`` of ``u_regs.host_rdata[2]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Logic
+     - Taps in the 1.4 netlist
+     - Spare cells
+   * - The flop's next state
+     - the cancel unit's clip compare (``_56788_``, a NAND2B that is low
+       when pass 0 compares 2^24 - 1), the ``STATUS`` access term
+       (``_45253_``), a write qualifier (``_45287_``) and write data bit 2
+       (``_53361_``)
+     - two NAND2, one OAI21
+   * - Read data bit 2
+     - the bit-2 read term ``_65408_`` (an AOI221), whose one load
+       (``_65409_/B1``) moves to the new net
+     - one inverter and one AOI21: the load now sees
+       ``_65408_ & ~(clipped_flag & STATUS access)``
+   * - The flop
+     - ``clk`` leaf as released
+     - ``sg13g2_sdfrbpq_1``
+
+The read term is rewired around, not replaced: ``_65408_`` stays in place and
+drives only the new inverter. The stage maps gates that are in the spare mix
+one for one and sends the rest through ABC with every other cell barred; it
+stops when a function does not map, or when no group within 400 um of the
+best one has a free cell of the master.
+
+All six cells come from group g13 (centre about 1369, 527 um), the group whose
+summed distance to the change's released pins is smallest. It lies within
+about 70 um of the register file's decode and the read term, and about 240 um
+south of the cancel unit's compare, so the set has the longest wire.
+
+* Clock: the spare flop ``spare_g13_sdfrbpq_1_1`` is on its own ``clk`` leaf
+  from 1.4, so the tree stays as released.
+* Reset: the flop's ``RESET_B`` goes to the nearest net of the core reset
+  tree that has a free load, if one lies within 60 um. Here that is a net of
+  four loads whose nearest pin is 16 um away, so no net passes eight loads,
+  no released load moves, and the group's buffer stays free. Only where every
+  reset net near the flop is full does the stage use the method of review row
+  S1 (the group's buffer in place of one load of the nearest net).
+* Scan: the flop goes into the chain link whose two flops join its clock
+  path fewest tree levels above its leaf, and of those the shortest. Here that
+  is chain 4 between ``u_capture.window_last[5]`` and
+  ``u_capture.window_offset[2]``, one level apart, so the flop needs no hold
+  cell. Chain 4 grows to 533 flops and the others stay at 532. The flop's
+  ``SCE`` comes from the nearest scan enable net with a free load.
+* Routing: only the nets whose pins change are routed, on Metal2 and Metal3.
+  The route stage (``flow/scripts/eco_metal_route.py``) reads the edit's DEF
+  into a scratch database in which every other signal net stands as fixed
+  special wiring, and the last stage writes the routed nets back into the
+  edit's database. Every other net keeps 1.4's wiring, and Metal4, Metal5,
+  the top metals and their vias stay as released.
+
+The pitch model above predicts about 0.31 ns + 1.6 ps/um x d for a fix that
+drives its far wire with the group's buffer, and 0.15 ns + 4.9 ps/um x d with
+x1 gates alone. This change drives every wire with x1 gates. The run record
+of release 1.5 compares both with the routed layout.
 
 Clock tree
 ----------

@@ -506,6 +506,58 @@ release 1.3. Three own checks cover what 1.4 adds:
   in ``tests/cases/lef/``: it passes on the same file and must fail on
   ``moved_pin.lef``.
 
+Metal-only ECO: the mask change list
+------------------------------------
+
+A metal-only ECO wires up spare cells that are already placed, so no layer
+below Metal1 and no cell place may change. ``flow/compare_gds.py`` (``make
+compare-gds OLD=... NEW=... OUT=...``) compares two GDS files of the block
+over the flattened top cell, layer by layer, with KLayout's hierarchical XOR
+at 4 threads. It also compares the top's cell instances by name, cell and
+transformation. The table lists each layer that differs with its shape
+counts and XOR area, and each cell instance placed differently. Layer names
+come from the kit's KLayout layer properties, and the metal stack from the
+kit's connectivity, followed upward from Metal1 (Metal1 to TopMetal2 with
+their vias). A layer of that stack may differ and is listed as a mask to
+remake. The script fails when any other layer differs, when a layer is in
+one file only, and when a cell with shapes outside the metal stack is moved,
+added or removed. Vias placed at the top are only counted. Labels are
+compared by their count, not by text or position. A missing file, top cell
+or kit file stops the script with exit code 2.
+
+CI writes three small GDS files with ``tests/cases/gds/make_cases.py`` into
+``build/flow/gds_cases``: a base, a copy with one more Metal2 wire, and a
+copy with one spare cell moved by one site. The wire must pass with Metal1,
+Via1 and Metal2 to remake, and the moved cell must fail with its instance
+named.
+
+On release 1.4's GDS (run 26) against run 28's rebuild, whose GDS differs
+only in header dates, the script passes with no layer different among 35 in
+160 s (0.75 GB). On a copy of run 26's GDS with ``spare_g00_nand2_1_0``
+moved east by one site, it fails in 192 s:
+
+.. code-block:: text
+
+   =====  ===============  ==========  ==========  =======  ======
+   Layer  Name             Old shapes  New shapes  XOR um2  Mask
+   =====  ===============  ==========  ==========  =======  ======
+   1/0    Activ.drawing       7301361     7301361    1.786  fixed
+   5/0    GatPoly.drawing     5503615     5503615    1.298  fixed
+   6/0    Cont.drawing       12010384    12010384    0.518  fixed
+   8/0    Metal1.drawing     11604798    11604798    2.416  remake
+   8/2    Metal1.pin          1072617     1072617    1.019  remake
+   14/0   pSD.drawing         1632931     1632931    0.626  fixed
+   =====  ===============  ==========  ==========  =======  ======
+
+   ===================  ==============  ==================  ==================  ======
+   Instance             Cell            Old origin          New origin          Change
+   ===================  ==============  ==================  ==================  ======
+   spare_g00_nand2_1_0  sg13g2_nand2_1  1786.560,83.160 FS  1787.040,83.160 FS  moved
+   ===================  ==============  ==================  ==================  ======
+
+NWell does not differ there, because the row's well is one strip, which the
+neighbouring cells and fillers cover at the cell's old and new place alike.
+
 Runtimes
 --------
 

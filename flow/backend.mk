@@ -152,6 +152,15 @@ compare-lef: $(VIEWS)/mps.lef
 	@test -n "$(OLD_LEF)" || { echo "compare-lef: set OLD_LEF to the earlier release's mps.lef"; exit 1; }
 	$(PYTHON) flow/compare_lef.py $(OLD_LEF) $(VIEWS)/mps.lef
 
+# Layers and top-level placements of two GDS files, the mask list of a metal-only ECO
+GDS_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+
+.PHONY: compare-gds
+compare-gds:
+	@test -n "$(OLD)" -a -n "$(NEW)" -a -n "$(OUT)" || { echo "compare-gds: set OLD and NEW to the GDS files and OUT to the table"; exit 1; }
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "compare-gds: no Python here imports the klayout module"; exit 1; }
+	$(KLAYOUT_PYTHON) flow/compare_gds.py $(OLD) $(NEW) --out $(OUT) --tech $(GDS_TECH) --threads $(THREADS)
+
 # Spare-cell list of the routed database; RUN names the run that built it
 .PHONY: spare-list
 spare-list: $(B)/6_final.odb

@@ -25,6 +25,20 @@ if {[file extension $input] eq ".def"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+
+# Spare cells that a metal-only change has taken, marked "used by" in the list beside the layout
+set used_spares [dict create]
+set spare_list [file join [file dirname $input] spare_cells.tsv]
+if {[file exists $spare_list]} {
+  set channel [open $spare_list]
+  foreach line [split [read $channel] "\n"] {
+    set fields [split $line "\t"]
+    if {[llength $fields] > 5 && [string match "used by *" [lindex $fields 5]]} {
+      dict set used_spares [lindex $fields 0] [lindex $fields 5]
+    }
+  }
+  close $channel
+}
 proc pass {item text} {
   puts "PASS $item: $text"
 }
@@ -448,9 +462,12 @@ if {"chains" in $groups} {
     }
     return ""
   }
-  # Spare flops stay out of the chains.
+  # Spare flops stay out of the chains until a change uses them.
   proc is_scan_flop {inst} {
-    return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    return [expr {![string match spare_* [$inst getName]] || [dict exists $::used_spares [$inst getName]]}]
   }
   proc first_stage {inst} {
     set domain [clock_root [$inst findITerm CLK]]
@@ -647,7 +664,14 @@ if {"spares" in $groups} {
   set problems {}
   set cells 0
   set flops 0
+  set used 0
   set spare_groups [dict create]
+  set groups_used [dict create]
+  dict for {name text} $used_spares {
+    if {[regexp {^spare_(g[0-9]+)_} $name -> group]} {
+      dict set groups_used $group 1
+    }
+  }
 
   # The tree is built once the clk port drives a buffer
   set clock_port_net [[$block findBTerm clk] getNet]
@@ -733,6 +757,27 @@ if {"spares" in $groups} {
     if {$is_flop && [[$inst findITerm CLK] getNet] eq "NULL"} {
       lappend problems "$name/CLK is not connected"
     }
+    # A used cell has every input connected and its output driving a load.
+    if {[dict exists $used_spares $name]} {
+      incr used
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend problems "$name/[$mterm getName] is not connected, though the cell is used"
+        } elseif {[$mterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          lappend problems "$name/[$mterm getName] drives nothing, though the cell is used"
+        }
+      }
+      if {$is_flop && $tree_built && ![on_clk_tree [[$inst findITerm CLK] getNet]]} {
+        lappend problems "$name/CLK is not on a leaf of the clk tree"
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend problems "$name is not kept from repair"
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -748,7 +793,8 @@ if {"spares" in $groups} {
               lappend problems "$name drives [[$other getInst] getName], outside its group"
             }
           }
-          if {$loads == 0 || $loads > $spare_fanout} {
+          # a tie whose every pin a change has taken drives none
+          if {($loads == 0 && ![dict exists $groups_used $group]) || $loads > $spare_fanout} {
             lappend problems "$name drives $loads pins"
           }
         } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -791,7 +837,7 @@ if {"spares" in $groups} {
   } elseif {$problems ne {}} {
     fail spares "[llength $problems] problems in $cells spare cells: [join [lrange $problems 0 4] {; }]"
   } else {
-    pass spares "$cells spare cells in [dict size $spare_groups] groups, $flops flops: fixed, kept, tied within their groups, outputs open, clear of halos, slices and pin channels"
+    pass spares "$cells spare cells in [dict size $spare_groups] groups, $flops flops, $used used by a change: fixed, kept, unused ones tied within their groups with outputs open, used ones connected, clear of halos, slices and pin channels"
   }
 }
 

@@ -354,14 +354,15 @@ It runs the model's self-test and checks that `model/gen_cases.py` still
 writes the committed `tests/cases`, then `signoff run signoff/mps.toml --only
 lock,design,bench,coverage,mutants`, the ECO's patch step on a patch with
 stale context, the cancel unit's bench (`make unit-cancel`), the LEF
-comparison (`flow/compare_lef.py`) on two small abstracts, the four-state simulation
+comparison (`flow/compare_lef.py`) on two small abstracts, the GDS comparison
+(`flow/compare_gds.py`) on small layouts from `tests/cases/gds/make_cases.py`, the four-state simulation
 (`tests/fourstate`), the unit proofs (`tests/formal`), the flow through
 detailed placement, `signoff run --early` on the placed database, and the
 floorplan check. The SDC check, the power table, the unit proofs, the
 floorplan check (wrong pin sides, and a layout without spare cells), the
 patch step (a patch with stale context), the cancel unit's bench (an 8-bit
-counter) and the LEF comparison (a moved pin) are each also run once on a
-bad input and must fail there.
+counter), the LEF comparison (a moved pin) and the GDS comparison (a moved
+cell) are each also run once on a bad input and must fail there.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, every
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
@@ -380,9 +381,11 @@ DRC rules, which the whole run leaves out, on THREADS cores), `make activity`
 (each register group's load fraction in the workload, from an RTL simulation),
 `make power-table`, `make integration-tables RUN=...`, `make spares` (the
 spare-cell stage), `make spare-list RUN=...` (writes `doc/spare_cells.rst`
-from the routed database) and `make compare-lef OLD_LEF=...` (outline, pins,
+from the routed database), `make compare-lef OLD_LEF=...` (outline, pins,
 pin shapes and pin order of the views' abstract against an earlier
-release's). For the ECO:
+release's) and `make compare-gds OLD=... NEW=... OUT=...` (the layers and
+top-level cell places of two GDS files, the mask list of a metal-only
+change). For the ECO:
 `make eco-src` (applies the patches in `eco/`, none on main, to a copy),
 `make eco-synth`, `make eco-route`, `make eco-gds`, `make eco-views`,
 `make eco-reports`, `make eco-own-checks`, `make eco-signoff
