@@ -175,7 +175,18 @@ ci-model:
 	  > $(B)/compare_gds_wrong.log 2>&1 || { echo "GDS comparison passed a moved cell"; exit 1; }
 	grep -q '^spare_inverter_0 .* moved$$' $(B)/compare_gds_wrong.log || { echo "GDS comparison did not name the moved cell"; exit 1; }
 
+# The metal-only ECO's netlist difference: a register added and read through a released net that
+# feeds two registers must map when both registers take the change, and must stop when one of
+# them would take it unasked
+ECO_CASE := tests/cases/eco/shared_load
+ECO_CASE_ARGS = $(ECO_CASE)/cells.txt --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --def $(ECO_CASE)/released.def --high-nets $(B)/eco_case_high.txt --work $(B)
+
 ci-function:
+	mkdir -p $(B)
+	python3 $(SCRIPTS)/eco_patch.py $(ECO_CASE)/released.v $(ECO_CASE)/patched_both.v $(ECO_CASE_ARGS) > $(B)/eco_case.tcl
+	! python3 $(SCRIPTS)/eco_patch.py $(ECO_CASE)/released.v $(ECO_CASE)/patched.v $(ECO_CASE_ARGS) \
+	  > $(B)/eco_case_wrong.log 2>&1 || { echo "the ECO's netlist difference moved a load whose register must not change"; exit 1; }
 	$(SIGNOFF) run signoff/mps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j $(THREADS)
 	! $(MAKE) --no-print-directory eco-src ECO_DIR=$(abspath build/eco_stale) ECO_PATCHES=tests/cases/eco/stale_context.patch \
 	  > $(B)/eco_stale.log 2>&1 || { echo "a patch with stale context was applied"; exit 1; }

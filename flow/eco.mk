@@ -17,7 +17,8 @@ ECO_SOURCES := $(RTL) tb/mps_tb.sv design.json $(wildcard model/*.py) $(shell fi
 .PHONY: eco-src eco-synth eco-cases eco
 
 # Patched copy
-# A patch that does not apply, or applies with fuzz or offset, stops the build.
+# A patch that does not apply, or applies with fuzz or offset, stops the build. Only the hunk
+# lines of patch's log are read, as a file name such as r1_seg_offset can hold these words.
 $(ECO_DIR)/src.stamp: flow/eco.mk $(ECO_PATCHES) $(ECO_SOURCES) $(SCRIPTS)/eco_design.py FORCE
 	$(stamp)
 
@@ -30,7 +31,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 	  echo "applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO_DIR)/patch.log 2>&1 \
 	    || { cat $(ECO_DIR)/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
-	  ! grep -q -E 'offset|fuzz|FAILED|Reversed' $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; echo "eco: $$patch applies only with offset or fuzz"; exit 1; }; \
+	  ! grep -q -E '^Hunk .*(offset|fuzz|FAILED)|Reversed' $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; echo "eco: $$patch applies only with offset or fuzz"; exit 1; }; \
 	done
 	# the copy's bench reads the copy's cases
 	grep -q 'directory = {"tests/cases/", test_name, "/"};' $(ECO_SRC)/tb/mps_tb.sv \
@@ -80,6 +81,7 @@ ECO_HOLD_PINS ?=
 ECO_CHAIN_ADDED ?= $(if $(filter metal,$(ECO_KIND)),1,0)
 ECO_STAGE = @mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports; \
   MPS_BUILD=$(ECO_BUILD) MPS_RELEASED=$(B) MPS_PATCHED_NETLIST=$(ECO_SYNTH)/1_2_yosys.v MPS_ECO_HOLD_PINS="$(ECO_HOLD_PINS)" \
+  MPS_ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
   $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) $(SCRIPTS)/$(1) 2>&1 | tee $(ECO_BUILD)/logs/$(basename $(1)).log
 
 # The chain listing is written by the scan stitching stage.
@@ -99,8 +101,9 @@ $(ECO_DIR)/settings.txt: FORCE
 ECO_KIND ?= metal
 
 ifeq ($(ECO_KIND),metal)
-$(ECO_BUILD)/edit.stamp: $(SCRIPTS)/eco_spare.tcl $(SCRIPTS)/eco_patch.py $(SCRIPTS)/eco_diff.py $(SCRIPTS)/setup.tcl \
-  $(B)/6_final.odb $(B)/1_2_yosys.v $(B)/scan_chains.txt $(B)/spare_cells.tsv $(ECO_SYNTH)/1_2_yosys.v FORCE
+$(ECO_BUILD)/edit.stamp: $(ECO_DIR)/route_settings.txt $(SCRIPTS)/eco_spare.tcl $(SCRIPTS)/eco_patch.py $(SCRIPTS)/eco_diff.py \
+  $(SCRIPTS)/setup.tcl $(B)/6_final.odb $(B)/6_final.def $(B)/1_2_yosys.v $(B)/scan_chains.txt $(B)/spare_cells.tsv \
+  $(ECO_SYNTH)/1_2_yosys.v FORCE
 	$(stamp)
 
 $(ECO_BUILD)/7_1_eco_spare.odb $(ECO_BUILD)/7_1_eco_spare.def &: $(ECO_BUILD)/edit.stamp
@@ -237,7 +240,12 @@ eco-signoff: eco-gds eco-views eco-cases eco-reports
 # must not), the paths through the used spare cells at both corners and in both modes, and the
 # abstract against the release's
 ECO_MASKS := $(ECO_BUILD)/reports/eco_masks.txt
-.PHONY: eco-masks eco-paths eco-compare-lef
+.PHONY: eco-masks eco-paths eco-compare-lef eco-spare-list
+
+# Spare-cell list of the ECO's layout, with the used cells marked; RUN names the run that built it
+eco-spare-list: $(ECO_BUILD)/6_final.odb
+	@test -n "$(RUN)" || { echo "eco-spare-list: set RUN to the run that built the database"; exit 1; }
+	MPS_BUILD=$(ECO_BUILD) SPARE_OUT=doc/spare_cells.rst SPARE_RUN="$(RUN)" $(OPENROAD) -python -exit $(SCRIPTS)/spare_list.py
 $(ECO_MASKS): flow/compare_gds.py $(B)/6_final.gds $(ECO_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "eco-masks: no Python here imports the klayout module"; exit 1; }

@@ -21,6 +21,8 @@ extra_rules = false
 [frozen]
 start = "$build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+# the change is routed on Metal2 and Metal3, so the layers above stay as released
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Power in the sustained workload at the typical corner
 [[goal]]

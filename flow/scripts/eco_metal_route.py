@@ -39,13 +39,25 @@ touched = set(open(os.path.join(build, "eco_touched_nets.txt")).read().split())
 text = open(os.path.join(build, "7_1_eco_spare.def")).read()
 section = text[text.index("\nNETS "):text.index("\nEND NETS")]
 patches = {}
-patch = re.compile(r"(?:NEW|ROUTED) (\w+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+patch = re.compile(r"(?:NEW|ROUTED) (\w+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 for entry in re.split(r"\n\s*- ", section)[1:]:
     found = patch.findall(entry)
     if found:
         patches[entry.split()[0].replace("\\", "")] = [
             (layer, int(x) + int(a), int(y) + int(b), int(x) + int(c), int(y) + int(d)) for layer, x, y, a, b, c, d in found]
 tech_db = block.getTech()
+
+# A special wire keeps only the layer's spacing, so the wires of a net with a non-default rule
+# (the clock tree's) grow by the rule's extra spacing, and new wires keep the rule's distance.
+def extra_spacing(net, layer):
+    rule = net.getNonDefaultRule()
+    if rule is None:
+        return 0
+    layer_rule = rule.getLayerRule(layer)
+    if layer_rule is None:
+        return 0
+    return max(0, layer_rule.getSpacing() - layer.getSpacing())
+
 
 # Held nets as special wires
 held = 0
@@ -73,7 +85,10 @@ for net in block.getNets():
                 else:
                     odb.dbSBox_create(swire, item.getVia(), x, y, "NONE")
             else:
-                odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax(), "NONE")
+                layer = item.getTechLayer()
+                grow = extra_spacing(net, layer)
+                odb.dbSBox_create(swire, layer, item.xMin() - grow, item.yMin() - grow,
+                                  item.xMax() + grow, item.yMax() + grow, "NONE")
             boxes += 1
     # patches drawn as RECT next to a point, which the path iterator leaves out
     for layer_name, x0, y0, x1, y1 in patches.get(net.getName().replace("\\", ""), []):

@@ -77,6 +77,40 @@ class Proofs(Cnf):
         return out
 
 
+LAYER_LEVELS = {"Metal1": 1, "Metal2": 2, "Metal3": 3, "Metal4": 4, "Metal5": 5, "TopMetal1": 6, "TopMetal2": 7}
+
+
+def level(layer):
+    if layer not in LAYER_LEVELS:
+        fail(f"unknown layer {layer}")
+    return LAYER_LEVELS[layer]
+
+
+def wired_above(def_file, top):
+    """Pins (instance, pin) and names of the DEF's nets that hold wires or vias above the top layer."""
+    text = open(def_file).read()
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    pins = set()
+    nets = set()
+    for entry in re.split(r"\n\s*- ", section)[1:]:
+        routing = entry.split("+ ROUTED", 1)
+        if len(routing) < 2:
+            continue
+        highest = 0
+        for word in re.findall(r"\b(Metal\d|TopMetal\d|Via\d\w*|TopVia\d\w*)\b", routing[1]):
+            if word.startswith("TopVia"):
+                highest = max(highest, 5 + int(word[6]))
+            elif word.startswith("Via"):
+                highest = max(highest, int(word[3]) + 1)
+            else:
+                highest = max(highest, LAYER_LEVELS[word])
+        if highest > top:
+            nets.add(entry.split()[0])
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", routing[0]):
+                pins.add((instance.replace("\\", ""), pin))
+    return pins, nets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("released")
@@ -86,7 +120,16 @@ def main():
     parser.add_argument("--prefix", default="eco2_")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default=tempfile.gettempdir())
+    parser.add_argument("--def", dest="released_def", required=True, help="the released routed DEF")
+    parser.add_argument("--top-layer", default="Metal3", help="the highest layer that the change may route on")
+    parser.add_argument("--high-nets", required=True, help="written: the released nets routed above the top layer")
     args = parser.parse_args()
+
+    # Nets with released wiring above the change's top layer
+    # Rerouting such a net would remake the upper masks, so the change neither taps nor moves one.
+    high_pins, high_nets = wired_above(args.released_def, level(args.top_layer))
+    with open(args.high_nets, "w") as listing:
+        listing.write("\n".join(sorted(high_nets)) + "\n")
 
     cells = liberty(args.liberty)
     old = Netlist(args.released, cells)
@@ -100,11 +143,15 @@ def main():
 
     # Released nets by value, driven by a cell that the database holds
     by_value = defaultdict(list)
+    all_by_value = defaultdict(list)
     old_net_of = {}
     for net, (name, pin) in sorted(old.driver.items()):
         old_net_of[(name, pin)] = net
         master = old.cells[name][0]
         if BUFFER.match(master) or master.startswith("sg13g2_tie") or name not in in_database:
+            continue
+        if (name, pin) in high_pins:
+            all_by_value[old_values[net]].append((name, pin))
             continue
         by_value[old_values[net]].append((name, pin))
 
@@ -214,7 +261,7 @@ def main():
                 _, old_name, old_pin, invert = found
                 text = f"pin {{{old_name}}} {old_pin}"
                 if invert:
-                    inverter = f"{args.prefix}inv_{old_name}_{old_pin}"
+                    inverter = re.sub(r"\W", "_", f"{args.prefix}inv_{old_name}_{old_pin}")
                     if inverter not in gates:
                         gates[inverter] = ("sg13g2_inv_1", "Y", {"A": text})
                         order.append(inverter)
@@ -261,7 +308,7 @@ def main():
             zero = cofactor(0)
             one = cofactor(1)
             base = None
-            for name, pin in by_value.get(zero, [])[:6]:
+            for name, pin in by_value.get(zero, [])[:6] + all_by_value.get(zero, [])[:6]:
                 if proved_equal(output_net, old_net_of[(name, pin)], assume=[-state]):
                     base = (name, pin)
                     break
@@ -304,24 +351,103 @@ def main():
             patches.append({"gate": gate, "register": register, "base": base, "term": term,
                             "state": state})
 
-    # Whole proof: each changed pin against the released pin with the patched nets in place
+    # Whole proof
+    # The loads of a patched net all move to the new net, so every register pin that the net
+    # reaches in the released netlist must equal the patched netlist's: the changed pins, and the
+    # pins that must not change.
+    old_loads = defaultdict(list)
+    for name, (master, connections) in old.cells.items():
+        for pin, net in old.input_pins(name).items():
+            old_loads[net].append((name, pin))
+
+    def reached_pins(net):
+        pins = []
+        seen = set()
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin in old_loads[current]:
+                master, connections = old.cells[name]
+                if SEQUENTIAL.match(master):
+                    if name in new.cells and not master.startswith("RM_"):
+                        pins.append((name, pin))
+                    elif master.startswith("RM_"):
+                        pins.append((name, pin))
+                    continue
+                for out_pin, out_net in connections.items():
+                    if old.direction(master, out_pin) == "output":
+                        queue.append(out_net)
+        return pins
+
+    attempts = [0]
+
+    def holds(candidates):
+        """Proves every register pin behind the patched nets; the candidates are (base, term, state)."""
+        attempts[0] += 1
+        tag = f"patched{attempts[0]}"
+        for base, term, state in candidates:
+            kind, name, tpin, negate = term
+            base_literal = cnf.net(old, "old", old_net_of[base])
+            term_literal = cnf.net(old, "old", old_net_of[(name, tpin)])
+            if negate:
+                term_literal = -term_literal
+            joined = cnf.gate(kind, [base_literal, term_literal])
+            cnf.nets[(tag, old_net_of[base])] = cnf.mux(state, joined, base_literal)
+        pins = set((name, pin) for name, pin, _ in changed)
+        for base, _, _ in candidates:
+            pins.update(reached_pins(old_net_of[base]))
+        for name, pin in sorted(pins):
+            new_net = new.input_pins(name)[pin]
+            first = cnf.net(new, "new", new_net)
+            second = cnf.net(old, tag, old.input_pins(name)[pin])
+            if not cnf.equal(first, second):
+                return False
+            counts["proved"] += 1
+        return len(pins)
+
+    # Each patch moves down the released cone, one single-load gate at a time, until its net is
+    # routed low enough and the whole proof holds.
+    def downstream(base):
+        net = old_net_of[base]
+        while True:
+            yield base
+            if len(old_loads[net]) != 1:
+                return
+            name, _ = old_loads[net][0]
+            master, connections = old.cells[name]
+            if SEQUENTIAL.match(master) or BUFFER.match(master):
+                return
+            outputs = [(p, n) for p, n in connections.items() if old.direction(master, p) == "output"]
+            if len(outputs) != 1 or name not in in_database:
+                return
+            base = (name, outputs[0][0])
+            net = outputs[0][1]
+
+    placed = []
     for patch in patches:
         kind, name, tpin, negate = patch["term"]
-        base_literal = cnf.net(old, "old", old_net_of[patch["base"]])
-        term_literal = cnf.net(old, "old", old_net_of[(name, tpin)])
-        if negate:
-            term_literal = -term_literal
-        joined = cnf.gate(kind, [base_literal, term_literal])
-        cnf.nets[("patched", old_net_of[patch["base"]])] = cnf.mux(patch["state"], joined, base_literal)
-    for name, pin, net in changed:
-        first = cnf.net(new, "new", net)
-        second = cnf.net(old, "patched", old.input_pins(name)[pin])
-        if not cnf.equal(first, second):
-            fail(f"{name}/{pin}: the patch does not give the patched logic")
-        counts["proved"] += 1
-    unpatched = [c for c in changed if not patches]
-    if unpatched:
-        fail(f"changed pins without a patch: {unpatched}")
+        chosen = None
+        for base in downstream(patch["base"]):
+            if base in high_pins:
+                continue
+            for form in [(kind, negate)] + [(k, n) for k in ("and", "or") for n in (False, True) if (k, n) != (kind, negate)]:
+                candidate = (base, (form[0], name, tpin, form[1]), patch["state"])
+                if holds(placed + [candidate]):
+                    chosen = candidate
+                    break
+            if chosen:
+                break
+        if chosen is None:
+            fail(f"{patch['gate']}: no net from {patch['base'][0]}/{patch['base'][1]} to the changed pins is "
+                 f"routed at or below {args.top_layer} with a patch that the proofs accept")
+        placed.append(chosen)
+        patch["base"], patch["term"] = chosen[0], chosen[1]
+    if changed and not patches:
+        fail(f"changed pins without a patch: {changed}")
+    proved_pins = holds(placed) if placed else 0
 
     # Mapping onto the spare mix
     # Copied gates of the mix are taken as they are, at the spare size. The rest and every patch
@@ -371,8 +497,9 @@ def main():
         out.write(f"# {name}/{pin}\n")
 
     sys.stderr.write(f"eco_patch: {len(registers)} registers added, {len(changed)} register pins changed, "
-                     f"{len(patches)} patch points, {len(mapped)} spare gates; {counts['proved']} proofs held, "
-                     f"{counts['refuted']} candidates refuted\n")
+                     f"{len(patches)} patch points ({proved_pins} register pins behind them proved), "
+                     f"{len(mapped)} spare gates; {counts['proved']} proofs held, {counts['refuted']} candidates refuted; "
+                     f"{len(high_nets)} released nets routed above {args.top_layer} left alone\n")
 
 
 def map_to_mix(functions, cells, args):

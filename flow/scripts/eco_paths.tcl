@@ -17,17 +17,21 @@ set_timing_derate -late 1.05 -net_delay
 
 set report $::env(PATHS_REPORT)
 set channel [open $report w]
-puts $channel "# Written by flow/scripts/eco_paths.tcl: pin, mode, setup slack at the slow corner, hold slack at the fast corner (ns), arrival at the slow corner (ns)"
+puts $channel "# Written by flow/scripts/eco_paths.tcl: pin, mode, worst setup and hold slack over both corners (ns), latest arrival over both edges (ns)"
 foreach name $::env(PATHS_PINS) {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     error "no pin $name in [file tail $layout_dir]"
   }
-  set setup [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1]
-  set hold [find_timing_paths -through $pin -path_delay min -corner fast -group_path_count 1]
-  set setup_slack [expr {$setup eq "" ? "unconstrained" : [format %.3f [get_property [lindex $setup 0] slack]]}]
-  set hold_slack [expr {$hold eq "" ? "unconstrained" : [format %.3f [get_property [lindex $hold 0] slack]]}]
-  set arrival [expr {$setup eq "" ? "-" : [format %.3f [get_property [lindex $setup 0] arrival]]}]
+  set setup_slack [get_property $pin slack_max]
+  set hold_slack [get_property $pin slack_min]
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  set arrival [expr {[string is double -strict $rise] && [string is double -strict $fall] ? max($rise, $fall) : $rise}]
+  foreach name_value {setup_slack hold_slack arrival} {
+    set value [set $name_value]
+    set $name_value [expr {[string is double -strict $value] && abs($value) < 1e20 ? [format %.3f $value] : "-"}]
+  }
   puts $channel "$name\t$mode\t$setup_slack\t$hold_slack\t$arrival"
   puts "$name $mode setup $setup_slack hold $hold_slack arrival $arrival"
   report_checks -through $pin -path_delay max -corner slow -fields {capacitance slew fanout} -digits 3

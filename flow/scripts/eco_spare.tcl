@@ -32,9 +32,24 @@ foreach master $sram_masters {
   lappend liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
 file mkdir $build_dir/eco_patch
+set top_layer $::env(MPS_ECO_TOP_LAYER)
 exec python3 [file dirname [info script]]/eco_patch.py $released_dir/1_2_yosys.v $patched_netlist \
   $build_dir/eco_released_cells.txt --liberty {*}$liberty --prefix eco2_ --work $build_dir/eco_patch \
+  --def $released_dir/6_final.def --top-layer $top_layer --high-nets $build_dir/eco_high_nets.txt \
   > $build_dir/eco_edits.tcl 2>@ stderr
+
+# Nets routed above the top layer in the release: the change must not reroute one
+set high [dict create]
+set channel [open $build_dir/eco_high_nets.txt]
+foreach name [split [read $channel] "\n"] {
+  if {$name ne ""} {
+    dict set high $name 1
+  }
+}
+close $channel
+proc is_high {net} {
+  return [dict exists $::high [$net getName]]
+}
 
 set registers {}
 set gates {}
@@ -195,7 +210,6 @@ proc source_net {source} {
       if {$net eq "NULL"} {
         error "$name/$pin drives no net"
       }
-      touch $net
       return $net
     }
     new {
@@ -205,13 +219,10 @@ proc source_net {source} {
         set net [new_net eco2_[regsub -all {[^A-Za-z0-9_]+} [regsub {\$.*} $name {}] _]]
         [$flop findITerm Q] connect $net
       }
-      touch $net
       return $net
     }
     port {
-      set net [[$::block findBTerm $name] getNet]
-      touch $net
-      return $net
+      return [[$::block findBTerm $name] getNet]
     }
   }
   error "source $source has no net in a metal-only change"
@@ -348,6 +359,7 @@ foreach entry $registers {
         set free {}
         set full {}
         foreach net [tree_nets [source_net $source]] {
+          if {[is_high $net]} continue
           set count [expr {[llength [$net getITerms]] - 1}]
           foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -403,6 +415,7 @@ foreach entry $registers {
       set from [lindex $flops $index]
       set to [lindex $flops [expr {$index + 1}]]
       if {![dict exists $instances $from] || ![dict exists $instances $to]} continue
+      if {[is_high [[[dict get $instances $to] findITerm SCD] getNet]]} continue
       set length [expr {[distance [dict get $instances $from] $flop] + [distance [dict get $instances $to] $flop]}]
       if {[um $length] > 300} continue
       set levels 0
@@ -439,6 +452,7 @@ foreach entry $registers {
   set best {}
   foreach net [tree_nets $scan_enable] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 >= $fanout_limit} continue
+    if {[is_high $net]} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set d [distance [$iterm getInst] $flop]
@@ -465,7 +479,7 @@ foreach line $chain_lines {
   if {[info exists chain_insert] && [dict exists $chain_insert $chain]} {
     lassign [dict get $chain_insert $chain] index flop
     set flops [linsert [lrange $line 3 end] [expr {$index + 1}] $flop]
-    set line [list $chain [lindex $line 1] [llength $flops] {*}$flops]
+    set line [join [list $chain [lindex $line 1] [llength $flops] {*}$flops] " "]
   }
   puts $channel $line
 }
@@ -489,6 +503,13 @@ foreach inst $kept_insts {
 }
 foreach net [lsort -unique $kept_nets] {
   $net setDoNotTouch 1
+}
+
+# No touched net may have released wiring above the top layer, so those masks stay as released.
+dict for {name net} $touched {
+  if {[is_high $net]} {
+    error "touched net $name is routed above $top_layer in the release"
+  }
 }
 
 # Wires of the touched nets go; the route stage draws them anew

@@ -14,8 +14,18 @@ odb.read_db(database, os.path.join(build_dir, "6_final.odb"))
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
+# Cells that a metal-only change has taken, from the list beside the database
+used = {}
+listed = os.path.join(build_dir, "spare_cells.tsv")
+if os.path.exists(listed):
+    for line in open(listed):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) > 5 and fields[5].startswith("used by "):
+            used[fields[0]] = fields[5][len("used by "):].split("$")[0]
+
 rows = []
 masters = {}
+taken = {}
 for inst in block.getInsts():
     name = inst.getName()
     if not name.startswith("spare_"):
@@ -27,6 +37,8 @@ for inst in block.getInsts():
     x, y = inst.getLocation()
     rows.append((group, y, x, name, master))
     masters[master] = masters.get(master, 0) + 1
+    if name in used:
+        taken[master] = taken.get(master, 0) + 1
 if not rows:
     raise SystemExit("spare_list: no spare cell in %s" % build_dir)
 rows.sort()
@@ -61,17 +73,21 @@ lines = [
     "Spare cells",
     "===========",
     "",
-    "%d spare cells in %d groups, from the routed database of %s. The location is the" % (len(rows), len(groups), run),
-    "lower left corner of the cell in um from the die's lower left corner.",
+    "%d spare cells in %d groups, from the routed database of %s, %d of them used by a" % (len(rows), len(groups), run, len(used)),
+    "metal-only change. The location is the lower left corner of the cell in um from the die's lower",
+    "left corner. A used cell names the register or net of the change that it gives.",
     "",
     ".. list-table:: Spare cells by master",
     "   :header-rows: 1",
     "",
     "   * - Master",
     "     - Cells",
+    "     - Used",
+    "     - Free",
 ]
 for master in sorted(masters):
-    lines += ["   * - ``%s``" % master, "     - %d" % masters[master]]
+    lines += ["   * - ``%s``" % master, "     - %d" % masters[master], "     - %d" % taken.get(master, 0),
+              "     - %d" % (masters[master] - taken.get(master, 0))]
 lines += [
     "",
     ".. list-table:: Manhattan distance from a placed cell to the centre of the nearest spare group",
@@ -100,10 +116,12 @@ lines += [
     "     - Group",
     "     - x (um)",
     "     - y (um)",
+    "     - Used by",
 ]
 for group, y, x, name, master in rows:
     lines += ["   * - ``%s``" % name, "     - ``%s``" % master, "     - %s" % group,
-              "     - %.2f" % (x / dbu), "     - %.2f" % (y / dbu)]
+              "     - %.2f" % (x / dbu), "     - %.2f" % (y / dbu),
+              "     - ``%s``" % used[name] if name in used else "     -"]
 with open(out_file, "w") as listing:
     listing.write("\n".join(lines) + "\n")
 print("spare_list: %d cells in %d groups written to %s" % (len(rows), len(groups), out_file))

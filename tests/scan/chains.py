@@ -4,6 +4,7 @@ Usage: python3 tests/scan/chains.py NETLIST OUT.svh CELLS... [--listing scan_cha
 """
 
 import re
+import os
 import sys
 
 CHAINS = 9
@@ -87,9 +88,18 @@ def main():
             outputs.update(read_outputs(handle.read()))
     with open(netlist_file) as handle:
         instances, aliases, drivers = read_netlist(handle.read(), outputs)
-    # Spare flops stay out of the chains (specification, section Spare cells).
+    # Spare flops stay out of the chains (specification, section Spare cells) until a metal-only
+    # change uses one; the spare list beside the chain listing marks it "used by".
+    used = set()
+    spare_list = os.path.join(os.path.dirname(os.path.abspath(listing or netlist_file)), "spare_cells.tsv")
+    if os.path.exists(spare_list):
+        with open(spare_list) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) > 5 and fields[5].startswith("used by "):
+                    used.add(fields[0])
     scan_flops = {i for i, (master, _) in instances.items()
-                  if master.startswith("sg13g2_sdf") and not i.startswith("spare_")}
+                  if master.startswith("sg13g2_sdf") and (not i.startswith("spare_") or i in used)}
     errors = []
     lengths = []
     visited = {}

@@ -1,0 +1,5 @@
+g1
+gi
+r1
+r2
+r3
