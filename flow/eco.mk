@@ -260,7 +260,11 @@ $(ECO_BUILD)/reports/eco_paths_%.txt: $(SCRIPTS)/eco_paths.tcl $(SCRIPTS)/setup.
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $< > $(ECO_BUILD)/logs/eco_paths_$*.log 2>&1
 	mv $@.new $@
 
-eco-paths: $(ECO_BUILD)/reports/eco_paths_func.txt $(ECO_BUILD)/reports/eco_paths_shift.txt
+eco-paths: $(ECO_BUILD)/reports/eco_paths_func.txt $(ECO_BUILD)/reports/eco_paths_shift.txt $(ECO_BUILD)/reports/eco_wires.txt
+
+$(ECO_BUILD)/reports/eco_wires.txt: $(SCRIPTS)/eco_wires.py $(ECO_BUILD)/6_final.odb $(B)/6_final.odb
+	MPS_BUILD=$(ECO_BUILD) MPS_RELEASED=$(B) WIRES_OUT=$@.new $(OPENROAD) -python -exit $< > $(ECO_BUILD)/logs/eco_wires.log 2>&1
+	mv $@.new $@
 
 eco-compare-lef: $(ECO_VIEWS)/mps.lef $(VIEWS)/mps.lef
 	$(PYTHON) flow/compare_lef.py $(VIEWS)/mps.lef $(ECO_VIEWS)/mps.lef
