@@ -439,3 +439,146 @@ were not part of the review.
        used) and left out the Metal1 rails and the Metal5 straps.
      - Corrected.
      - ``doc/integration.rst``
+
+Release 1.5: STATUS.CLIPPED on spare cells
+------------------------------------------
+
+The register's description, the RTL patch, the specification's plan (section
+Spare cells, first metal-only change), the ECO scripts and the results of a
+development build were reviewed by a reviewer who had not written them. The
+reviewer simulated the patched register file in Icarus (25 checks, among them
+a set and a clear in one cycle and a core reset), traced ``clip_take`` in the
+cancel unit's bench, proved the layout netlist's new cones against the
+patched synthesis with an own z3 extraction, traced the reset, the scan
+enable and chain 4, read the timing with an own extraction, compared the
+development GDS with 1.4's in the changed window, and ran the ECO scripts on
+small netlists of its own. Sign-off itself, full DRC and LVS, the top-level
+bench, mutants and power were not part of the review. Rows C1 to C15 list the
+findings; the fixes were made before the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - C1
+     - high
+     - The scan shift test counted no ``spare_*`` flop as a scan flop, so on
+       the ECO's netlist chain 4 broke at ``spare_g13_sdfrbpq_1_1``.
+     - A spare flop marked "used by" in the spare list beside the layout
+       counts as a scan flop, as in the floorplan check.
+     - ``tests/scan/run.sh`` on the ECO's layout (make eco-own-checks)
+   * - C2
+     - high
+     - The edit removed the whole wiring of every touched net, and three of
+       them (the read term ``_29208_``, a reset net and a scan enable net)
+       had wires on Metal4 and Metal5, so those masks and Via3 and Via4
+       changed though the plan said they stay.
+     - The stage neither taps nor moves a net routed above Metal3 in 1.4:
+       the patch moves down the read mux to ``_65409_``'s net, and the reset
+       and scan enable nets are chosen among low nets. ``[frozen]`` holds
+       Via3 to TopMetal2, and the mask list gives Metal1 to Metal3 with Via1
+       and Via2.
+     - ``signoff/mps_eco2.toml`` (frozen layers), make eco-masks
+   * - C3
+     - medium
+     - The rewire moves every load of the patched net, but only the changed
+       register pins were proved, so a net that also feeds an unchanged
+       register (shown on two small netlists) would have changed it
+       silently.
+     - Every register pin that a patched net reaches is proved against the
+       patched netlist, and a patch moves only through gates with one load.
+     - ``tests/cases/eco/shared_load`` in CI (maps when both registers take
+       the change, stops when one must not)
+   * - C4
+     - medium
+     - No case read bit 2, so a flag stuck at 0, a missing clear or a wrong
+       read bit passed the bench.
+     - The patched cases read bit 2 in every run and time two clearing
+       writes against the clips (test plan, section Release 1.5).
+     - bench, gatesim and mutants of ``signoff/mps_eco2.toml``
+   * - C5
+     - medium
+     - Held clock wires stood as special wires without their non-default
+       spacing, and the rerouted reset net ran 22.8 um at 0.22 um from
+       ``clknet_0_u_regs.gclk`` (rule 0.42 um).
+     - Held wires of a net with a non-default rule grow by the rule's extra
+       spacing in the scratch database.
+     - ``flow/scripts/eco_metal_route.py``; the reset net now chosen is
+       another one
+   * - C6
+     - low
+     - Tapered patches (``NEW Metal3 TAPER ( x y ) RECT``), 167 of them on
+       clock nets, were left out of the scratch database.
+     - The pattern takes ``TAPER`` and ``TAPERRULE``.
+     - the route stage's count of held patches
+   * - C7
+     - low
+     - The route stage writes the wiring back although the scratch router
+       reports violations (three in the development build).
+     - They were checked on the final GDS (no spacing under 0.25 um, the
+       kit's metal and via tables give the same markers as 1.4 in the
+       window) and come from how the scratch database holds the released
+       wiring. The stage reports the count; sign-off's routing and DRC checks
+       judge the layout. A window DRC in the stage is open.
+     - signoff routing and drc on the ECO's layout
+   * - C8
+     - low
+     - With two new flops in one chain the listing keeps only the last, and
+       the chain allowance is fixed at one flop.
+     - Open: this change adds one flop. A change with more registers must
+       record every insertion and spread them over the chains.
+     - none yet
+   * - C9
+     - low
+     - The stage maps only sticky bits: a register without reset, a register
+       that enters logic other than as ``s ? (N op T) : N``, or a change
+       with no new register stops it.
+     - Open: the specification's other expected fixes (a changed compare, an
+       extra qualifier) need a path for changed pins without a new register.
+     - none yet
+   * - C10
+     - low
+     - A copied gate outside the spare mix fed by a copied gate in the mix
+       left an ABC input undeclared; the mapping check then stopped with a
+       misleading message.
+     - Open: this change maps without it. The ABC module must take copied
+       nets as inputs, and the mapped result needs its own proof.
+     - none yet
+   * - C11
+     - low
+     - Names of inverters for complemented taps kept brackets and ``$``.
+     - Cleaned like the register nets.
+     - ``flow/scripts/eco_patch.py``
+   * - C12
+     - low
+     - Looking up a net marked it touched, so the reset tree's root lost its
+       wiring though its pins did not change.
+     - A net is touched only where its connections change.
+     - the edit report's net count (18)
+   * - C13
+     - low
+     - The plan overstated the distances and the layers, and gave the reset
+       net's loads wrongly.
+     - Corrected from the release build.
+     - specification, section Spare cells
+   * - C14
+     - low
+     - The change hangs long branches on released x1 drivers: 257 um on the
+       clip compare (its slack 3.291 to 2.746 ns, about 2.1 ps/um) and
+       171 um on the write qualifier ``_45287_`` (0.742 to 0.627 ns, under
+       the 0.71 ns fifth percentile that the pitch rests on). The model
+       covers a gate put into a path, not a load added to a released driver.
+     - Every path meets timing; the run record compares the figures with
+       the model. Taps that drive long new branches through the group's
+       buffer are open.
+     - make eco-paths
+   * - C15
+     - low
+     - Chain 4 was written to the listing as a Tcl list.
+     - Written with spaces, as the stitching stage does.
+     - ``flow/scripts/eco_spare.tcl``

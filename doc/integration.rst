@@ -111,8 +111,9 @@ A later change in the metal layers alone may:
   flop sits on a leaf of the ``clk`` tree and is counted in the tree's
   insertion delay, skew and power);
 * give a spare flop the core reset (its ``RESET_B`` is tied high until
-  then) through the group's buffer, which goes onto the nearest reset net in
-  place of one of that net's loads and then drives that load too, because
+  then) from a reset net within 60 um that drives fewer than eight loads,
+  or else through the group's buffer, which goes onto the nearest reset net
+  in place of one of that net's loads and then drives that load too, because
   many reset nets near the groups already drive the eight loads that the
   Liberty allows;
 * reroute the nets that the change touches.

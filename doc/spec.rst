@@ -1113,9 +1113,10 @@ Every data input of a spare gate is tied low, and a spare flop's ``D``,
 pins a tie cell (the Liberty's fanout limit). A spare flop's ``RESET_B`` is
 tied high from the group's tie-high cell, so the flop never resets. The
 core reset tree's nets already drive eight loads near 20 of the 36 groups
-(run 20), so a fix that needs the reset must not simply add a ninth. It puts
-the group's buffer on the nearest reset net in place of one of that net's
-loads, and lets the buffer drive that load and the spare flop's
+(run 20), so a fix that needs the reset must not simply add a ninth. Where
+a reset net with a free load lies within 60 um, the flop joins it. Otherwise
+the fix puts the group's buffer on the nearest reset net in place of one of
+that net's loads, and lets the buffer drive that load and the spare flop's
 ``RESET_B``: no net then exceeds eight loads, and the moved load's reset
 arrives one buffer later, well within the recovery slack (1.69 ns at the
 slow corner in run 26 for the core reset's worst path).
@@ -1181,50 +1182,61 @@ changed register pin, the ``D`` of ``u_regs.host_rdata[2]``:
        (``_53361_``)
      - two NAND2, one OAI21
    * - Read data bit 2
-     - the bit-2 read term ``_65408_`` (an AOI221), whose one load
-       (``_65409_/B1``) moves to the new net
-     - one inverter and one AOI21: the load now sees
-       ``_65408_ & ~(clipped_flag & STATUS access)``
+     - the output of ``_65409_`` (an OAI21 of the bit-2 read mux), whose
+       one load (``_65410_/B``) moves to the new net
+     - one AOI21 and one inverter: the load now sees
+       ``_65409_ | (clipped_flag & STATUS access)``
    * - The flop
      - ``clk`` leaf as released
      - ``sg13g2_sdfrbpq_1``
 
-The read term is rewired around, not replaced: ``_65408_`` stays in place and
-drives only the new inverter. The stage maps gates that are in the spare mix
-one for one and sends the rest through ABC with every other cell barred; it
-stops when a function does not map, or when no group within 400 um of the
-best one has a free cell of the master.
+The read mux is rewired around, not replaced: ``_65409_`` stays in place and
+drives only the new AOI21. The new flop first enters the patched netlist at
+the AOI221 that follows ``_65408_``, but ``_65408_``'s net is routed on
+Metal5 in 1.4, so the stage moves the patch one gate down, to ``_65409_``'s
+net on Metal2, where the same term joins as an OR. A patch may move only
+through gates with one load, and z3 then proves every register pin that the
+patched net reaches, so a load that must keep its logic can't be moved with
+the others. The stage maps gates of the spare mix one for one and sends the
+rest through ABC with every other cell barred. It stops when a function does
+not map, when no group within 400 um of the best one has a free cell of the
+master, or when the change would touch a net routed above Metal3.
 
-All six cells come from group g13 (centre about 1369, 527 um), the group whose
-summed distance to the change's released pins is smallest. It lies within
-about 70 um of the register file's decode and the read term, and about 240 um
-south of the cancel unit's compare, so the set has the longest wire.
+All six cells come from group g13 (centre about 1369, 527 um), the group
+whose summed distance to the change's released pins is smallest. The
+register file's taps lie 25 to 160 um from it and the moved load about
+170 um, while the cancel unit's compare lies about 240 um north, so the set
+has the longest wire.
 
 * Clock: the spare flop ``spare_g13_sdfrbpq_1_1`` is on its own ``clk`` leaf
   from 1.4, so the tree stays as released.
 * Reset: the flop's ``RESET_B`` goes to the nearest net of the core reset
-  tree that has a free load, if one lies within 60 um. Here that is a net of
-  four loads whose nearest pin is 16 um away, so no net passes eight loads,
-  no released load moves, and the group's buffer stays free. Only where every
-  reset net near the flop is full does the stage use the method of review row
-  S1 (the group's buffer in place of one load of the nearest net).
+  tree that has a free load and is routed no higher than Metal3, if one lies
+  within 60 um. Here that is ``net9561``, which had five loads and has six,
+  with its nearest pin 23 um away. No released load moves, and the group's
+  buffer stays free. Only where every such net near the flop is full does
+  the stage use the method of review row S1 (the group's buffer in place of
+  one load of the nearest net).
 * Scan: the flop goes into the chain link whose two flops join its clock
   path fewest tree levels above its leaf, and of those the shortest. Here that
-  is chain 4 between ``u_capture.window_last[5]`` and
-  ``u_capture.window_offset[2]``, one level apart, so the flop needs no hold
-  cell. Chain 4 grows to 533 flops and the others stay at 532. The flop's
-  ``SCE`` comes from the nearest scan enable net with a free load.
-* Routing: only the nets whose pins change are routed, on Metal2 and Metal3.
-  The route stage (``flow/scripts/eco_metal_route.py``) reads the edit's DEF
-  into a scratch database in which every other signal net stands as fixed
-  special wiring, and the last stage writes the routed nets back into the
-  edit's database. Every other net keeps 1.4's wiring, and Metal4, Metal5,
-  the top metals and their vias stay as released.
+  is chain 4 between ``u_capture.window_last[5]`` (on the flop's own leaf)
+  and ``u_capture.window_offset[2]`` (one level up), 180 um of link. Chain 4
+  grows to 533 flops and the others stay at 532. The flop's ``SCE`` comes
+  from the nearest scan enable net with a free load, ``net12125``.
+* Routing: only the 18 nets whose pins change are routed, on Metal2 and
+  Metal3. Nets routed above Metal3 in 1.4 (4,964 of them) are neither tapped
+  nor moved. The route stage (``flow/scripts/eco_metal_route.py``) reads the
+  edit's DEF into a scratch database in which every other signal net stands
+  as fixed special wiring, with its patches and, for the clock nets, its
+  non-default spacing. The last stage writes the routed nets back into the
+  edit's database. Every other net keeps 1.4's wiring, so Metal4, Metal5,
+  the top metals and Via3 upward stay as released.
 
 The pitch model above predicts about 0.31 ns + 1.6 ps/um x d for a fix that
 drives its far wire with the group's buffer, and 0.15 ns + 4.9 ps/um x d with
-x1 gates alone. This change drives every wire with x1 gates. The run record
-of release 1.5 compares both with the routed layout.
+x1 gates alone. This change hangs new branches on released x1 drivers and
+drives every new wire with x1 gates. The run record of release 1.5 compares
+the model with the routed layout.
 
 Clock tree
 ----------

@@ -117,6 +117,8 @@ Runs
      - The profile saturates at 2^24 - 1 and the clamp gives exactly 508. In
        release 1.3 the search end record counts 2 clipped hypotheses, and a
        second section tests the count (see `Release 1.3: the clipped count`_).
+       From release 1.5, ``STATUS.CLIPPED`` (see `Release 1.5:
+       STATUS.CLIPPED`_).
    * - ``r13_no_users``
      - Sixteen slots with no user enabled, then one user, then two. The
        users' 38,400-chip frames wrap inside the segments that are searched.
@@ -505,6 +507,63 @@ release 1.3. Three own checks cover what 1.4 adds:
   each edge with an earlier release's. CI runs it on the two small abstracts
   in ``tests/cases/lef/``: it passes on the same file and must fail on
   ``moved_pin.lef``.
+
+Release 1.5: STATUS.CLIPPED
+---------------------------
+
+Release 1.5's bench is release 1.4's, with the cases that the patched model
+writes (``eco/model.patch`` and the generated ``eco/cases.patch``; the bench
+itself is unchanged). Every run's last ``STATUS`` read now takes bit 2 into
+its mask, so the eleven runs without a clip check that ``CLIPPED`` stays 0.
+``saturation`` carries the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - How
+   * - 0 before any clip
+     - a ``STATUS`` read (mask 0x7) after setup, at about 309 us
+   * - set after a search with a clipped value
+     - the first section's last read gives 0x4
+   * - not cleared by a write of 1 to bit 0 alone, of 0xFFFF_FFFB, by a
+       read frame with bit 2 in its data, or by a write of 4 to another
+       register
+     - a read of 0x4 after each
+   * - a set and a clear in one cycle leave it set
+     - the first section's clearing write is taken in the cycle of the last
+       clip (hypothesis 121), and the last read still gives 0x4
+   * - a write of 1 to bit 2 clears it
+     - the second section's clearing write is taken one cycle after its last
+       clip and the last read gives 0x1; pass 1 finds 2^24 - 1 at hypothesis
+       121 again and must not set it
+   * - a core reset clears it
+     - a read of 0 after the core reset between the sections
+
+A write reaches the register file at the fourth ``clk`` edge after the ring
+node raises its request, and the request moves with the ring clock, which
+comes every 4.6 ``clk`` cycles. The two timed writes are therefore placed by
+shifting the search in whole ``clk`` cycles (``wait_cycles`` in the script)
+against the ring. The landing was shown once with a temporary probe that is
+not kept: in the first section the clip of hypothesis 121 and the write are
+taken at the same edge (3,217,480.70 ns), and in the second the write comes
+one cycle after the last clip. At the ports a shift of both writes by one
+cycle fails one of the pair. The timing holds for L = 8, the run's ring phase
+of 29.1 ns and the ring frames before the writes; at another lane count these
+two checks may fail or pass without meeting the cycle, so the claim that the
+cases serve 8, 16 and 32 lanes does not cover them.
+
+The workload's figures are unchanged (8,320, 33,284 and 263 cycles), and
+every run's records and cycle count equal release 1.4's except
+``saturation`` (667,657 to 668,736 cycles). None of the 50 mutants that
+sign-off draws falls in the new logic, so fourteen hand-made mutants of it
+(a clear that wins, clears on bits 0, 1 or 3, on any data, any address or a
+read, a bit never set, not sticky or never cleared, reset to 1, no reset, a
+read stuck at 0, a set in every pass) were run over all twelve runs in
+Verilator; each failed ``saturation``. They are not kept. The expected values
+were written from the interface's description; finding the signal names for
+the probe, the patched RTL's assignment line was seen.
 
 Metal-only ECO: the mask change list
 ------------------------------------
