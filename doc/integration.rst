@@ -13,14 +13,16 @@ specified in *Saltpeter-MPS interface*, and the design with its budgets in
 Views
 -----
 
-The views of release 1.4 come from run 26, one ``make signoff`` in a clean
-clone of commit ``c5475a1`` (``SIGNOFF PASS``). They are in
-``build/flow/views``. Every table in these notes is written from those views,
-the final clock report and the scan chain listing by
-``flow/integration_tables.py`` (``make integration-tables``). The script
-fails when it cannot read a figure, and also when a figure breaks its budget
-(see `Findings`_). Release 1.3's views are rebuilt from the tag ``v1.3``
-into ``build/eco/flow/views``.
+The views of release 1.5 come from run 30, one ``make signoff`` in a clean
+clone of commit ``72f64a7`` that rebuilt release 1.4 and then built the
+metal-only ECO on it (``SIGNOFF PASS`` for both). They are in
+``build/eco/flow/views``; release 1.4's, which run 30 rebuilt byte for byte
+as run 26 made them, are in ``build/flow/views``. Every table in these notes
+is written from 1.5's views, the final clock report and the scan chain
+listing by ``flow/integration_tables.py`` (``make eco-integration-tables``).
+The script fails when it cannot read a figure, and also when a figure breaks
+its budget (see `Findings`_). Release 1.3's views are rebuilt from the tag
+``v1.3``.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +62,53 @@ an ideal edge at the pin. The models carry no OCV derate and no clock
 uncertainty. Setup and hold are single values, and each clock-to-output delay
 is a table over the load on the pin. The clock pins carry the tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only change on release 1.4's layout. It adds one
+register bit, ``STATUS.CLIPPED`` (bit 2 of ``STATUS`` at 0x0005): sticky, set
+when pass 0 of a search reads a profile value of 2^24 - 1, cleared by
+writing 1 to bit 2, and cleared by a core reset. A set and a clear in one
+cycle leave it set, as for ``OVERRUN`` (interface document, section
+Registers). Release 1.4 and earlier read bit 2 as 0. Every other register,
+record and port behaves as in 1.4.
+
+Six spare cells of group g13 carry the change: two NAND2, an OAI21, an AOI21,
+an inverter and the group's second scan flop (``spare_cells.rst`` marks them
+"used by" and lists what is left). No cell is added, removed, moved or
+resized, and the transistors, wells and contacts are 1.4's. What changes for
+integration:
+
+* Masks. ``make eco-masks`` (``flow/compare_gds.py``) compares 1.5's GDS with
+  1.4's layer by layer. Metal1, Via1, Metal2, Via2 and Metal3 differ, and
+  these are the masks to remake. Every layer below Metal1, the contacts,
+  Via3 to TopVia2 and Metal4 to TopMetal2 are identical, and every cell
+  instance stands where it stood (run 30):
+
+  =====  ==========  ==================  ==================  ========
+  Layer  Name        Shapes in 1.4       Shapes in 1.5       XOR um2
+  =====  ==========  ==================  ==================  ========
+  8/0    Metal1      11,604,798          11,604,805          0.004
+  19/0   Via1        4,366,785           4,366,792           0.583
+  10/0   Metal2      5,172,184           5,172,303           143.548
+  29/0   Via2        2,061,986           2,062,039           4.946
+  30/0   Metal3      2,035,720           2,035,817           209.231
+  =====  ==========  ==================  ==================  ========
+
+* The abstract. ``make eco-compare-lef`` finds the same outline, 161 pins
+  with the same shapes and the same pin order as 1.4's LEF. The obstructions
+  are unchanged, so the chip route need not change.
+* The netlist, the SPEF, the timing models and the SDC files are new, but
+  no port figure moved: ``integration_tables.rst``, written from 1.5's
+  views, gives every port budget, skew and clock arrival of 1.4 to the
+  picosecond (the mean arrival at the registers of ``clk`` is 2.239 ns at
+  the slow corner), and differs only in the chain lengths and the register
+  count.
+* Scan. The new flop sits in chain 4 between ``u_capture.window_last[5]``
+  and ``u_capture.window_offset[2]``, so chain 4 holds 533 flops and the
+  other chains on ``clk`` 532. Scan patterns for 1.5 must come from 1.5's
+  netlist and chain listing (``build/eco/flow/scan_chains.txt``).
 
 Release 1.4
 -----------
@@ -450,19 +499,21 @@ while it shifts. The scan ports have half the shift period (20 ns) each way.
    :start-after: .. part scan
    :end-before: .. end scan
 
-The scan shift simulation (``tests/scan/run.sh``) on release 1.4's netlist of
-run 26 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
-nine chains, as it did on the netlists of releases 1.2 and 1.3. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
+The scan shift simulation (``tests/scan/run.sh``) on release 1.5's netlist of
+run 30 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
+nine chains (chain 4 with the new flop), as it did on the netlists of
+releases 1.2 to 1.4. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
 SRAM arrays are tested only by functional access over the ring and the ports.
 
 Power
 -----
 
 In the testbench's sustained workload (four users, standard slots, full
-windows and ``rpt_ready`` high), release 1.4 in run 26 gives 12.06 mW for one
+windows and ``rpt_ready`` high), release 1.5 in run 30 gives 12.06 mW for one
 copy at the typical corner (1.20 V, 25 C), of which 4.51 mW is in the clock
 network, 5.26 mW in the registers, 1.46 mW in the other logic and 0.83 mW in
-the SRAMs. The six copies draw six times that, 72.4 mW. Release 1.3 drew
+the SRAMs, as release 1.4 did in run 26 to within 0.2 uW. The six copies
+draw six times that, 72.4 mW. Release 1.3 drew
 11.55 mW (run 16); the difference is mostly the spare flops, which sit on
 leaves of the free-running stripes and are clocked in every cycle
 (0.28 mW in the flops themselves, and more in the leaves that drive
@@ -504,13 +555,15 @@ These points were not checked, or rest on an estimate:
   above 10,000 cells. ``make drc-extra`` runs them alone, and the README
   gives their result on the GDS of run 09 (release 1.1), run 12 (release
   1.2), release 1.3 and release 1.4.
-* No metal-only change has been made on release 1.4's layout. The ECO
-  stages in ``flow/eco.mk`` place new cells and so change the base layers;
-  a change that only reconnects spare cells needs a stage of its own, which
-  does not exist yet. The spare cells' reach was derived from wire delay
-  and measured as distance on the layout (``doc/spare_cells.rst``), not
-  tried with a real change.
-* The ECO's edit stage estimates timing from global-route parasitics that
-  only the nets it touched carry, so its hold repair on those nets rested on
-  an estimate. The sign-off's extracted timing of the whole block judged the
-  result.
+* Release 1.5's metal-only stages serve a change that adds sticky bits:
+  one that only changes a compare or a qualifier, or adds two flops to one
+  chain, is not handled yet (review rows C8 to C10 of the design review).
+  The scratch route reports two spacing violations against the held wiring
+  that sign-off's routing check and DRC do not find on the final layout.
+* Release 1.5 hangs new branches on released x1 drivers. The write
+  qualifier ``_45287_`` has 0.620 ns of setup slack left, and the clip
+  compare lost 0.54 ns; every path meets timing (``runs/20_release_1_5.rst``).
+* The ECO's edit stage of release 1.3 estimated timing from global-route
+  parasitics that only the nets it touched carried, so its hold repair on
+  those nets rested on an estimate. The sign-off's extracted timing of the
+  whole block judged the result.

@@ -1139,7 +1139,10 @@ Record
 ~~~~~~
 
 ``make spare-list RUN=...`` writes the list of spare cells (name, master,
-group, location) from the routed database into ``doc/spare_cells.rst``. The
+group, location) from the routed database into ``doc/spare_cells.rst``;
+after a metal-only change, ``make eco-spare-list RUN=...`` writes it from the
+change's layout, with each used cell marked and the used and free cells
+counted by master. The
 cell table counts spare cells as a class of their own and gives the placed
 cells with and without them. The layout picture marks each group in purple.
 The floorplan check (``make check-floorplan``, group ``spares``) checks that

@@ -297,3 +297,31 @@ the stage was not reached.
      - not run
      - 0 (extra rules)
      - not run
+   * - 30 release 1.5 from a clean clone of ``72f64a7``: 1.4 rebuilt, then
+       the metal-only ECO on its database
+     - 1.4: SIGNOFF PASS (28 passed), own checks 0 failed; ECO: SIGNOFF
+       PASS (29 passed), own checks 0 failed, masks Metal1 to Metal3
+     - +0.372 (extracted, propagated clocks)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (kit deck, main rules)
+     - 2,268,998 core; 606,360 cells (no cell added, removed, moved or
+       resized; 18 nets rerouted)
+   * - 31 release run on run 30's ECO database
+     - SIGNOFF PASS (31 passed, lock 2 of 2, record 20 of 20)
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+   * - 32 kit's extra DRC rules on release 1.5's GDS (the development
+       build's, whose DEF equals run 30's)
+     - drc: running at the tag
+     - not run
+     - not run
+     - not run
+     - not run
+     - not yet
+     - not run

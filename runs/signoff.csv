@@ -17,3 +17,21 @@ mps,synth_cells,39511
 mps,timed_endpoints,19561
 mps,user_cycles_ratio,1
 mps,wire_length_um,2.18619e+06
+mps_eco2,bench_lanes,8
+mps_eco2,bench_pass_cycles,263
+mps_eco2,bench_user_cycles,8320
+mps_eco2,bench_window_cycles,33284
+mps_eco2,cell_area_um2,606360
+mps_eco2,core_area_um2,2.269e+06
+mps_eco2,die_area_um2,2.30939e+06
+mps_eco2,excepted_endpoints,1564
+mps_eco2,exceptions,10
+mps_eco2,hold_slack_ns,0.054598
+mps_eco2,max_delays_ns,73.02
+mps_eco2,period_ns,8.68
+mps_eco2,power_mw,12.0643
+mps_eco2,setup_slack_ns,0.372406
+mps_eco2,synth_cells,39578
+mps_eco2,timed_endpoints,19567
+mps_eco2,user_cycles_ratio,1
+mps_eco2,wire_length_um,2.18713e+06

@@ -8,10 +8,11 @@ slots, and finds up to eight paths per user by cancel-and-search. Paths leave
 on a 48-bit valid/ready report port, and firmware reaches the registers and
 the cancellation tail over a 25 MHz configuration ring. It is hardened as one
 flat IHP SG13G2 block at 115.2 MHz with seven SRAM macros and 8 correlator
-lanes, and the receiver ASIC carries six copies. Release 1.4 is a new
+lanes, and the receiver ASIC carries six copies. Release 1.4 is an
 all-layer base with release 1.3's function (the clipped-hypothesis count in
-each search end record, now part of the sources) and 36 groups of spare
-cells, so that the next fix can be made in the metal layers alone.
+each search end record) and 36 groups of spare cells. Release 1.5 is the
+first fix made in the metal layers alone on 1.4's layout: a sticky
+`STATUS.CLIPPED` bit built from six spare cells, with five masks to remake.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -25,56 +26,69 @@ east half as elsewhere.
 
 ## Targets and results
 
-Figures come from run 26, one `make signoff THREADS=8` in a clean clone of
-commit `c5475a1`, after `.ci/run` in the same clone. Each row names its
-source; the record is `runs/19_release_1_4.rst`. Release 1.3 (run 16, its
-ECO sign-off), release 1.2 (run 12) and release 1.1 (run 09) are beside it;
-release 1.0's figures are in `runs/06_clean_rebuild.rst`.
+Figures of release 1.5 come from run 30, one `make signoff THREADS=8` in a
+clean clone of commit `72f64a7` after `.ci/run` in the same clone, which
+rebuilt release 1.4 and then the ECO; the record is
+`runs/20_release_1_5.rst`. Release 1.4's are run 26's (`runs/19_release_1_4.rst`),
+which run 30 gave again. Release 1.3 (run 16, its ECO sign-off) and release
+1.2 (run 12) are beside them; earlier releases' figures are in their records.
 
-| Target | Required | Release 1.4, run 26 | Release 1.3, run 16 | Release 1.2, run 12 | Release 1.1, run 09 |
+| Target | Required | Release 1.5, run 30 (ECO) | Release 1.4, run 26 | Release 1.3, run 16 | Release 1.2, run 12 |
 |---|---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.372 ns func, +13.05 ns shift; TNS 0 | +0.333 ns func, +13.72 ns shift; TNS 0 | +0.333, +13.72 | +0.276, +14.16 |
-| Hold, slow / typical / fast | slack >= 0 | +0.252 / +0.163 / +0.055 ns | +0.304 / +0.166 / +0.084 ns | +0.304 / +0.166 / +0.080 | +0.252 / +0.151 / +0.055 |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.372 ns func, +13.05 ns shift; TNS 0 | +0.372 ns func, +13.05 ns shift; TNS 0 | +0.333, +13.72 | +0.333, +13.72 |
+| Hold, slow / typical / fast | slack >= 0 | +0.252 / +0.163 / +0.055 ns | +0.252 / +0.163 / +0.055 ns | +0.304 / +0.166 / +0.084 | +0.304 / +0.166 / +0.080 |
+| Paths through the change | slack >= 0 | setup +0.620 ns or more (write qualifier), hold +0.197 ns or more (eco-paths) | | | |
 | Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same | same | same |
 | Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same | same | same |
 | Cancel pass | at most 264 cycles | 263 | same | same | same |
-| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists | 12 of 12 (patched bench and cases) | 12 of 12 | 12 of 12 |
-| Clipped count in the search end record | as the interface | 2 in `saturation`, 0 and 2 in its second section, on the RTL and both netlists; 256 in the cancel unit's bench | same | field 0 | field 0 |
-| Power in the workload, typical corner | at most 20.0 mW | 12.06 mW | 11.55 mW | 11.54 mW | 11.58 mW |
-| Clock network power | at most 6.0 mW | 4.51 mW | 4.30 mW | 4.29 mW | 4.31 mW |
-| Placed cells | about 31,000 | 38,242, or 37,574 without the spare cells (30,309 logic cells) | 37,568 (30,309 logic cells) | 37,499 | 38,283 |
-| Spare cells | 1 to 2% of the logic cells, on a grid (specification, section Spare cells) | 668 in 36 groups: 432 gates and 56 flops (1.6% of the logic cells) and 180 tie cells; utilization 55.2%, 54.9% without them (cell table) | none | none | none |
-| Ports, pin shapes, pin order, outline | as release 1.3 | same as 1.3's (`flow/compare_lef.py` against the abstract of `v1.3`'s power grid stage: outline 1915.2 x 1205.82 um, 161 pins, same shapes and order) | | same | same |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists (patched cases) | 12 of 12 | 12 of 12 | 12 of 12 |
+| `STATUS.CLIPPED` | as the interface | 0 before a clip and in the eleven runs without one, set by `saturation`, kept by writes of 0 and a set-and-clear cycle, cleared by a write of 1 and a core reset, on the RTL and both netlists | bit 2 reads 0 | bit 2 reads 0 | bit 2 reads 0 |
+| Power in the workload, typical corner | at most 20.0 mW | 12.06 mW | 12.06 mW | 11.55 mW | 11.54 mW |
+| Clock network power | at most 6.0 mW | 4.51 mW | 4.51 mW | 4.30 mW | 4.29 mW |
+| Cells added, removed, moved, resized by the change | 0 each | 0, 0, 0, 0 (`[frozen]`); 6 spare cells used, 18 nets rerouted | | 141 added | |
+| Masks to remake against the base | metal layers only | Metal1, Via1, Metal2, Via2, Metal3 (`make eco-masks`) | all | all but the base | all |
+| Placed cells | about 31,000 | 38,242, as 1.4 | 38,242, or 37,574 without the spare cells (30,309 logic cells) | 37,568 | 37,499 |
+| Spare cells | 1 to 2% of the logic cells, on a grid | 668 in 36 groups, 6 used (two NAND2, OAI21, AOI21, inverter, flop of g13) | 668 in 36 groups: 432 gates, 56 flops, 180 tie cells | none | none |
+| Ports, pin shapes, pin order, outline | as release 1.4 | same as 1.4's (`make eco-compare-lef`) | same as 1.3's | | same |
 | Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same | same | same |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.352 ns, 0.452 ns (clock report, routed); 2.639 ns, 0.353 ns in the tree stage's estimate | 2.357 ns, 0.437 ns | 2.357 ns, 0.439 ns | 2.341, 0.414 |
-| SRAM clock lead | up to about 0.3 ns | 0.138 to 0.214 ns (clock report) | 0.111 to 0.300 ns | 0.110 to 0.299 ns | 0.127 to 0.286 |
-| Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS (fed at every TopMetal1 strap) | 0.105% VDD, 0.091% VSS | 0.105%, 0.091% | 0.098%, 0.087% |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.352 ns, 0.452 ns (clock report, routed) | 2.352 ns, 0.452 ns | 2.357 ns, 0.437 ns | 2.357 ns, 0.439 ns |
+| SRAM clock lead | up to about 0.3 ns | 0.138 to 0.214 ns | 0.138 to 0.214 ns | 0.111 to 0.300 ns | 0.110 to 0.299 ns |
+| Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS | 0.102%, 0.087% | 0.105%, 0.091% | 0.105%, 0.091% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules (`make drc-extra`) | clean | PASS, 0 markers (run 29, on run 26's GDS; 862 rules, 11,011 s at 4 threads) | PASS, 0 markers (run 23) | PASS, 0 markers | PASS, 0 markers |
-| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | same | same |
-| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same | same |
-| Scan chains on `clk` | balanced, within one flop | 532 flops in each of chains 0 to 7; spare flops in none | 530 or 531, and chain 6 540 with the ECO's nine flops | within one flop | within one flop |
-| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | same |
+| Kit's extra DRC rules | clean | run 32, running at the tag | PASS, 0 markers (run 29) | PASS, 0 markers (run 23) | PASS, 0 markers |
+| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 | 19 of 19 | same |
+| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same | same |
+| Scan chains on `clk` | balanced, within one flop | chain 4 533 flops with the new flop, chains 0 to 3 and 5 to 7 532 | 532 each | 530 or 531, chain 6 540 | within one flop |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (patched copy; none drawn in the new logic) | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 
 ## Closed and open
 
-Release 1.4 is **signed off**: run 26 rebuilt the block from a
-clean checkout of `c5475a1` in one `make signoff` (69 minutes at
-8 threads after `.ci/run` had built it up to placement), which gave
-`SIGNOFF PASS mps` (28 passed) with both power goals and the outline
-goal met, and every one of the project's own checks passed on its
-database: scan shift through every chain, four-state simulation, the
-floorplan, scan and spare-cell checks, the clock report (tree stage and
-routed), the slice check and the cancel unit's bench. The release run on its
-database (run 27, `signoff run signoff/mps.toml --release`) gave
-`SIGNOFF PASS mps: 30 passed`, with `lock` (3 of 3) and `record` (20 of 20)
-passing too. Run 28 cloned the repository into an empty folder, checked
-out the tag `v1.4` and followed this README: `.ci/run` passed with an empty
-home folder (707 s), and `make signoff` gave `SIGNOFF PASS` with every
-recorded figure, the routed DEF and the LEF, Liberty, SDC and netlist views
-byte for byte the same as run 26's (the GDS differs only in its header
-dates). The kit's extra DRC rules passed with no marker on run 26's GDS
-(run 29), as they did on release 1.3's (run 23).
+Release 1.5 is **signed off**: run 30 cloned the repository into an empty
+folder at `72f64a7`, passed `.ci/run` with an empty home folder (1,000 s),
+and ran `make signoff THREADS=8`, which rebuilt release 1.4 from nothing
+(`SIGNOFF PASS mps`, 28 passed, every own check passed) and then built the
+metal-only ECO on its database and signed it off with
+`signoff/mps_eco2.toml`: `SIGNOFF PASS mps_eco2: 29 passed`, with the goals of 0 cells
+added, removed, moved and resized met and `[frozen]` holding the ports,
+pins, pin order, outline, placement, base layers, clock tree and Via3 to
+TopMetal2. Every own check passed on the ECO's layout (scan shift through
+every chain, four-state simulation of the patched RTL, the floorplan, scan
+and spare-cell checks, the clock report, the slice check and the cancel
+unit's bench), the mask list gave Metal1, Via1, Metal2, Via2 and Metal3
+only, and the LEF equals 1.4's. The release run on run 30's ECO database
+(run 31, `signoff run signoff/mps_eco2.toml --release` in the main checkout
+with run 30's recorded figures) gave `SIGNOFF PASS mps_eco2: 31 passed`,
+with `lock` (2 of 2) and `record` (20 of 20) passing too. The release commit
+is tagged `v1.5`; the commits from `72f64a7` to the tag change only
+documents, run records, report excerpts and `runs/signoff.csv`. The kit's
+extra DRC rules on 1.5's GDS (run 32, on the development build's GDS, whose
+DEF equals run 30's) were still running when the tag was made; their result
+is recorded after it.
+
+Release 1.4 (run 26, commit `c5475a1`, tag `v1.4` on `4b97200`, release run
+27, rebuilt from its tag in run 28, extra DRC rules run 29) was signed off
+in the previous release, and run 30 rebuilt it from a clean clone with the
+same figures.
 
 The first candidate of 1.4 (run 21, commit `4610f0a`, rebuilt as run 25)
 had also passed sign-off, but its own clock report failed at the tree stage
@@ -90,32 +104,46 @@ release run 10) and release 1.0 (run 06, commit `3f048d6`, tag `v1.0` on
 `e5eeb73`, release run 07) were signed off the same way and stay buildable
 from their tags.
 
-Closed: the specification (`doc/spec.rst`, with the section Spare cells),
-the interface (`doc/interface.rst`, unchanged since 1.3), the review table
-(`doc/design_review.rst`, R1 to R17, G1 to G13, E1 to E3, and the spare
-cells' review S1 to S8), the bit-exact
-model, the RTL with 26 clock gates and 1.3's clipped count, the bench (12
-runs, 100% line and branch coverage with four listed exclusions, locked),
+Closed: the specification (`doc/spec.rst`, with the section Spare cells and
+the plan of the first metal-only change), the interface (`doc/interface.rst`,
+with `STATUS.CLIPPED`), the review table (`doc/design_review.rst`, R1 to
+R17, G1 to G13, E1 to E3, the spare cells' review S1 to S8 and the metal-only
+change's review C1 to C15), the bit-exact model, the RTL with 26 clock gates
+and 1.3's clipped count (release 1.4's, and 1.5's change as `eco/rtl.patch`),
+the bench (12 runs, 100% line and branch coverage with four listed
+exclusions, locked; 1.5's cases as `eco/model.patch` and `eco/cases.patch`),
 the cancel unit's bench, constraints for `func` and `shift`, the flow to GDS
-with the spare-cell stage, hand-off views, the ECO stages (`flow/eco.mk`,
-on main's database), the integration notes (`doc/integration.rst`), the
-spare-cell list (`doc/spare_cells.rst`), and the project's own checks, each
-seen to fail once on a bad input.
+with the spare-cell stage, hand-off views, the ECO stages (`flow/eco.mk`:
+the metal-only stages of 1.5 and the cell-adding stages of 1.3), the mask
+list (`flow/compare_gds.py`), the integration notes (`doc/integration.rst`),
+the spare-cell list with the used cells marked (`doc/spare_cells.rst`), and
+the project's own checks, each seen to fail once on a bad input.
 
 Open and weak points:
-- No metal-only change has been made with the spare cells. The ECO stages in
-  `flow/eco.mk` place new cells, so they change the base layers; a stage
-  that maps a change onto spare cells and cuts their ties does not exist
-  yet. The pitch rests on a derivation from the Liberty and run 16's
-  slacks and on distances measured on the layout (`doc/spare_cells.rst`),
-  not on a trial fix.
+- The metal-only stages serve sticky bits: a change with no new register
+  (a changed compare, an extra qualifier), a new register without reset,
+  one that enters the logic in another form, or two new registers in one
+  chain stop them or are not handled (review rows C8 to C10).
+- The scratch router reports two Metal2 spacing violations between new
+  wires and the held wiring, which sign-off's routing check and DRC do not
+  find on the final layout; the stage reports the count, and a window DRC
+  against the release inside the stage is open (review row C7).
+- The change hangs new loads on released x1 drivers, which the pitch model
+  does not cover: the write qualifier `_45287_` has 0.620 ns of slack left
+  (0.742 in 1.4), under the 0.71 ns fifth percentile on which the pitch
+  rests (review row C14, `runs/20_release_1_5.rst`).
+- The bench's two timed clearing writes meet the clip's cycle only at 8
+  lanes, the run's ring phase and the ring frames before them, and the
+  landing was shown with a temporary probe that is not kept (`doc/test_plan.rst`,
+  section Release 1.5). None of the mutants that sign-off draws falls in the
+  new logic; fourteen hand-made ones were caught and are not kept.
 - Some cells of the control units lie farther from a spare group than the
   pitch suggests, up to 301 um, because lattice points that fall on the
   cancel slice array or the tail memory's halo are left out rather than
   moved (review row S3).
-- Spare flops have `RESET_B` tied high; a fix that needs the reset must put
-  the group's buffer in place of one load of a reset net, because many reset
-  nets near the groups already drive eight loads (review row S1).
+- Unused spare flops have `RESET_B` tied high; a fix takes a reset net with
+  a free load within 60 um (as 1.5 did) or puts the group's buffer in place
+  of one load of a reset net (review row S1), which has not been tried.
 - Spare flops on the clock tree cost power: 0.28 mW in the flops and part
   of the clock network's rise from 4.30 to 4.51 mW; leaves that carry
   spare flops are longer than others.
@@ -138,6 +166,57 @@ Open and weak points:
   release, at the tail memory's address (`u_tail.u_macro/A_ADDR[3]`); the
   flow repairs hold to 0.10 ns in its own estimate. No chip-level timing
   has been run, and the block's place in a chip may cost some of it.
+
+## Release 1.5
+
+Release 1.5 is the block's first late change made as a block owner makes one
+after the base masks are frozen: on release 1.4's routed layout, with spare
+cells only. It adds `STATUS.CLIPPED` (bit 2 of `STATUS`), a sticky bit that
+a clipped profile value in pass 0 sets and a write of 1 clears, so firmware
+can poll `STATUS` for it instead of parsing every search end record
+(`doc/interface.rst`, section Registers).
+
+**Where it lives.** Main's sources stay release 1.4's, so `make` still builds
+1.4 and the locked bench still holds. The change is a set of patches in
+`eco/` (`rtl.patch`, and `model.patch` with the `cases.patch` that it
+generates), which `make eco-src` applies to a copy in `build/eco/src`. The
+RTL follows the overrun flag's form and takes the set from the cancel unit's
+existing clip compare. It moves into the sources with the next all-layer
+base.
+
+**The metal-only stages** (`flow/eco.mk`, `ECO_KIND = metal`, the default):
+`flow/scripts/eco_patch.py` compares the patched synthesis with 1.4's netlist,
+proves every match and every register pin behind a patched net with z3, and
+maps the new logic onto the spare mix; `flow/scripts/eco_spare.tcl` picks
+the group, cuts the spare inputs' ties, wires the cells, gives the flop a
+reset net with a free load, puts it into the nearest chain link on its clock
+path and gives it a scan enable; `flow/scripts/eco_metal_route.py` routes
+only the touched nets, on Metal2 and Metal3, in a scratch database where
+every other net stands as fixed wiring; `flow/scripts/eco_metal_final.py`
+writes them back into the edited database. The stages change no cell and
+touch no net routed above Metal3. The specification (section Spare cells,
+first metal-only change) gives the plan, and review rows C1 to C15 its
+findings.
+
+**What changed.** Six spare cells of group g13 (two NAND2, an OAI21, an
+AOI21, an inverter and a scan flop), 18 nets rerouted, 939 um of wire and 60
+vias more. The masks to remake are Metal1, Via1, Metal2, Via2 and Metal3; every
+front-end layer, the contacts and Metal4 upward are 1.4's (`make eco-masks`).
+The LEF is 1.4's (`make eco-compare-lef`), and the timing models' port
+figures did not move. Chain 4 holds 533 flops, the other chains on `clk`
+532. Setup and hold at every corner, power, insertion delay and skew are
+1.4's to within a picosecond or 0.001 mW; the paths through the change keep
+at least 0.62 ns of slack (`runs/20_release_1_5.rst`, which also tries the
+specification's pitch model on the routed change).
+
+**Rebuilding.** Release 1.5 is the annotated tag `v1.5`. Clone the
+repository into an empty folder, check out `v1.5` and run `make signoff
+THREADS=8`: it builds and signs off release 1.4, then builds the ECO on its
+database in `build/eco/flow` and signs that off with
+`signoff/mps_eco2.toml`, runs the ECO's own checks, the mask list, the path
+and wire reports and the LEF comparison. The views of 1.5 appear in
+`build/eco/flow/views`, its spare-cell list with `make eco-spare-list
+RUN=...`.
 
 ## Release 1.4
 
@@ -341,19 +420,25 @@ measurements gave the same power as run 06 (31.27 mW).
 Tools the project needs, all used where the machine installs them:
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
-Verilog, SymbiYosys, KLayout, z3 (the ECO's netlist difference,
-`flow/scripts/eco_diff.py`, proves with it), Python 3 with NumPy, and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+Verilog, SymbiYosys, KLayout (with its Python module, for the GDS
+comparison), z3 (the ECOs' netlist differences, `flow/scripts/eco_diff.py`
+and `flow/scripts/eco_patch.py`, prove with it), Python 3 with NumPy, and
+the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (about 10 minutes at 8
-threads on a clean clone; 582 s in run 26):
+The test command, which CI runs through `.ci/run` (about 17 minutes at 8
+threads on a clean clone; 1,000 s in run 30):
 
     make ci
 
 It runs the model's self-test and checks that `model/gen_cases.py` still
-writes the committed `tests/cases`, then `signoff run signoff/mps.toml --only
+writes the committed `tests/cases`, the metal-only ECO's netlist difference
+(`flow/scripts/eco_patch.py`) on the small netlists of
+`tests/cases/eco/shared_load`, then `signoff run signoff/mps.toml --only
 lock,design,bench,coverage,mutants`, the ECO's patch step on a patch with
-stale context, the cancel unit's bench (`make unit-cancel`), the LEF
+stale context, the cancel unit's bench (`make unit-cancel`), the patched
+model against the patched cases (`make eco-cases`) and `signoff run
+signoff/mps_eco2.toml --only design,bench,coverage,mutants` on release
+1.5's patched copy, the LEF
 comparison (`flow/compare_lef.py`) on two small abstracts, the GDS comparison
 (`flow/compare_gds.py`) on small layouts from `tests/cases/gds/make_cases.py`, the four-state simulation
 (`tests/fourstate`), the unit proofs (`tests/formal`), the flow through
@@ -361,18 +446,23 @@ detailed placement, `signoff run --early` on the placed database, and the
 floorplan check. The SDC check, the power table, the unit proofs, the
 floorplan check (wrong pin sides, and a layout without spare cells), the
 patch step (a patch with stale context), the cancel unit's bench (an 8-bit
-counter), the LEF comparison (a moved pin) and the GDS comparison (a moved
-cell) are each also run once on a bad input and must fail there.
+counter), the LEF comparison (a moved pin), the GDS comparison (a moved
+cell) and the ECO's netlist difference (a patched net whose other register
+must not change) are each also run once on a bad input and must fail there.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, every
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
 with `--record`, the power breakdown of its power report
 (`build/flow/reports/power_table.rst`), and the project's own checks (scan
 shift, four-state simulation, floorplan, scan and spare-cell checks, clock
-report, slice check, the cancel unit's bench); 69 minutes at 8 threads in run 26 (4,148 s), after `.ci/run` had built the block up to placement. At `v1.3`, `make signoff` also built
-and signed off the ECO of release 1.3 (119 minutes at 8 threads in run 16,
-after CI had built release 1.2 up to placement; the ECO's part took 47
-minutes).
+report, slice check, the cancel unit's bench) for release 1.4, and then
+`make eco-signoff`: release 1.5's metal-only ECO on that database, its
+sign-off with `signoff/mps_eco2.toml`, its own checks, the mask list
+against 1.4's GDS (`make eco-masks`), the paths and wires of the change
+(`make eco-paths`) and the LEF comparison (`make eco-compare-lef`).
+105 minutes at 8 threads in run 30 (6,308 s), 38 of them for the ECO, after
+`.ci/run` had built release 1.4 up to placement. At `v1.3`, `make signoff` built and signed off the ECO of release
+1.3 the same way (119 minutes at 8 threads in run 16).
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make reports` (cell table, worst
 endpoints, congestion summary, layout picture), `make check-floorplan`,
@@ -386,19 +476,20 @@ pin shapes and pin order of the views' abstract against an earlier
 release's) and `make compare-gds OLD=... NEW=... OUT=...` (the layers and
 top-level cell places of two GDS files, the mask list of a metal-only
 change). For the ECO:
-`make eco-src` (applies the patches in `eco/`, none on main, to a copy),
+`make eco-src` (applies the patches in `eco/` to a copy),
 `make eco-synth`, `make eco-route`, `make eco-gds`, `make eco-views`,
-`make eco-reports`, `make eco-own-checks`, `make eco-signoff
-ECO_CONFIG=...`, `make eco-drc-extra`, `make eco-cases-patch` and
-`make eco-integration-tables RUN=...`; they work on main's own routed
-database in `build/flow`. A stage reruns when the content of its
+`make eco-reports`, `make eco-own-checks`, `make eco-signoff` (with
+`ECO_CONFIG`, by default `signoff/mps_eco2.toml`), `make eco-masks`,
+`make eco-paths`, `make eco-compare-lef`, `make eco-spare-list RUN=...`,
+`make eco-drc-extra`, `make eco-cases-patch` and `make eco-integration-tables
+RUN=...`; they work on main's own routed database in `build/flow`.
+`ECO_KIND=cells` selects the stages of release 1.3, which place new cells. A stage reruns when the content of its
 inputs changes. `build/` holds every result and is never committed.
 
 ## Hand-off views
 
-`make views` writes release 1.4's views into `build/flow/views` (at
-`v1.3`, `make eco-views` wrote 1.3's into `build/eco/flow/views`, with the
-same files):
+`make eco-views` writes release 1.5's views into `build/eco/flow/views`,
+and `make views` release 1.4's into `build/flow/views`, with the same files:
 
 | File | Content |
 |---|---|
