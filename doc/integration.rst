@@ -554,7 +554,7 @@ These points were not checked, or rest on an estimate:
 * The kit's extra DRC rules are left out of the sign-off, as at every release
   above 10,000 cells. ``make drc-extra`` runs them alone, and the README
   gives their result on the GDS of run 09 (release 1.1), run 12 (release
-  1.2), release 1.3 and release 1.4.
+  1.2), release 1.3, release 1.4 and release 1.5 (run 32, no marker).
 * Release 1.5's metal-only stages serve a change that adds sticky bits:
   one that only changes a compare or a qualifier, or adds two flops to one
   chain, is not handled yet (review rows C8 to C10 of the design review).

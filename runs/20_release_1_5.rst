@@ -239,7 +239,10 @@ left.
 The kit's extra DRC rules
 -------------------------
 
-Run 32 runs the kit's extra DRC rules (``signoff/mps_drc_extra.toml``,
-``--only drc``, 4 threads) on the development build's GDS, whose routed DEF
-is byte for byte run 30's. It was still running when release 1.5 was
-tagged; its result is recorded below once it ends.
+Run 32: the kit's extra DRC rules (``signoff run
+signoff/mps_drc_extra.toml --only drc -D build=... -j 4``) on the
+development build's GDS and database, whose routed DEF is byte for byte run
+30's (the build started at the same content and the route ran at 8 threads
+in both): ``PASS drc 3 of 3 items passed`` (862 KLayout rules, 0 markers;
+the GDS against the database: 0 shapes missing, 0 cells differ), in
+11,498 s. It ended after the tag, as run 29 did for 1.4.

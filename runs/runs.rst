@@ -318,10 +318,11 @@ the stage was not reached.
      - as run 30
    * - 32 kit's extra DRC rules on release 1.5's GDS (the development
        build's, whose DEF equals run 30's)
-     - drc: running at the tag
+     - drc: PASS, 3 of 3 items, 862 rules, 0 markers (11,498 s at 4
+       threads)
      - not run
      - not run
      - not run
      - not run
-     - not yet
+     - 0 (extra rules)
      - not run

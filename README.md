@@ -55,7 +55,7 @@ which run 30 gave again. Release 1.3 (run 16, its ECO sign-off) and release
 | SRAM clock lead | up to about 0.3 ns | 0.138 to 0.214 ns | 0.138 to 0.214 ns | 0.111 to 0.300 ns | 0.110 to 0.299 ns |
 | Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS | 0.102%, 0.087% | 0.105%, 0.091% | 0.105%, 0.091% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules | clean | run 32, running at the tag | PASS, 0 markers (run 29) | PASS, 0 markers (run 23) | PASS, 0 markers |
+| Kit's extra DRC rules | clean | PASS, 0 markers (run 32; 862 rules, 11,498 s at 4 threads) | PASS, 0 markers (run 29) | PASS, 0 markers (run 23) | PASS, 0 markers |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 | 19 of 19 | same |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same | same |
 | Scan chains on `clk` | balanced, within one flop | chain 4 533 flops with the new flop, chains 0 to 3 and 5 to 7 532 | 532 each | 530 or 531, chain 6 540 | within one flop |
@@ -81,9 +81,9 @@ with run 30's recorded figures) gave `SIGNOFF PASS mps_eco2: 31 passed`,
 with `lock` (2 of 2) and `record` (20 of 20) passing too. The release commit
 is tagged `v1.5`; the commits from `72f64a7` to the tag change only
 documents, run records, report excerpts and `runs/signoff.csv`. The kit's
-extra DRC rules on 1.5's GDS (run 32, on the development build's GDS, whose
-DEF equals run 30's) were still running when the tag was made; their result
-is recorded after it.
+extra DRC rules passed with no marker on 1.5's GDS (run 32, 862 rules, on
+the development build's GDS, whose routed DEF equals run 30's byte for
+byte), recorded after the tag.
 
 Release 1.4 (run 26, commit `c5475a1`, tag `v1.4` on `4b97200`, release run
 27, rebuilt from its tag in run 28, extra DRC rules run 29) was signed off
