@@ -1,4 +1,4 @@
-Runs 30 to 32: release 1.5, a metal-only change with spare cells
+Runs 30 to 33: release 1.5, a metal-only change with spare cells
 ================================================================
 
 Release 1.5 adds ``STATUS.CLIPPED`` on release 1.4's routed layout with
@@ -246,3 +246,19 @@ development build's GDS and database, whose routed DEF is byte for byte run
 in both): ``PASS drc 3 of 3 items passed`` (862 KLayout rules, 0 markers;
 the GDS against the database: 0 shapes missing, 0 cells differ), in
 11,498 s. It ended after the tag, as run 29 did for 1.4.
+
+Run 33: the tag followed through the README
+-------------------------------------------
+
+A clone of the repository into an empty folder, ``git checkout v1.5``
+(``6c04865``), then the README's steps. ``.ci/run`` with an empty home
+folder gave ``CI PASS`` in 806 s. ``make signoff THREADS=8`` then rebuilt
+release 1.4 (``SIGNOFF PASS mps: 28 passed``, ``own checks: 0 failed``; the
+routed DEF, the LEF, the netlist, both timing models and both SDC files byte
+for byte run 30's) and the ECO's layout, whose routed DEF is byte for byte
+run 30's too. The ECO's sign-off, own checks and reports were still running
+when this record was written, 69 minutes into ``make signoff``; their result
+is not recorded here.
+
+``.ci/run`` on a clean clone of ``9562834`` (run 32's record, documents only
+after the tag) gave ``CI PASS`` in 936 s.

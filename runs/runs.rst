@@ -326,3 +326,12 @@ the stage was not reached.
      - not run
      - 0 (extra rules)
      - not run
+   * - 33 a clone of the tag ``v1.5`` followed through the README
+     - CI PASS (806 s); 1.4 SIGNOFF PASS (28 passed), own checks 0 failed;
+       the ECO's layout built, its sign-off still running when recorded
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - routed DEFs of 1.4 and the ECO byte for byte run 30's

@@ -83,7 +83,12 @@ is tagged `v1.5`; the commits from `72f64a7` to the tag change only
 documents, run records, report excerpts and `runs/signoff.csv`. The kit's
 extra DRC rules passed with no marker on 1.5's GDS (run 32, 862 rules, on
 the development build's GDS, whose routed DEF equals run 30's byte for
-byte), recorded after the tag.
+byte), recorded after the tag. Run 33 cloned the repository into an
+empty folder, checked out `v1.5` and followed this README: `.ci/run` passed
+with an empty home folder (806 s), and `make signoff` rebuilt release 1.4
+(`SIGNOFF PASS`, own checks 0 failed) and the ECO's layout, both routed DEFs
+byte for byte run 30's; the ECO's sign-off in that run had not ended when
+this README was last written, so its result is not claimed here.
 
 Release 1.4 (run 26, commit `c5475a1`, tag `v1.4` on `4b97200`, release run
 27, rebuilt from its tag in run 28, extra DRC rules run 29) was signed off
