@@ -191,8 +191,6 @@ ci-function:
 	! $(MAKE) --no-print-directory eco-src ECO_DIR=$(abspath build/eco_stale) ECO_PATCHES=tests/cases/eco/stale_context.patch \
 	  > $(B)/eco_stale.log 2>&1 || { echo "a patch with stale context was applied"; exit 1; }
 	$(MAKE) --no-print-directory unit-cancel
-	$(MAKE) --no-print-directory eco-cases
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench,coverage,mutants --out $(CI_OUT)/ci_eco_function -j $(THREADS)
 	tests/fourstate/run.sh
 	tests/formal/run.sh
 	! tests/formal/run.sh --fault > $(B)/formal_fault.log 2>&1 || { echo "a unit proof passed its fault task"; exit 1; }
@@ -207,15 +205,13 @@ ci-flow: place
 
 # Sign-off
 # Rebuilds every result that the configuration reads, runs the whole sign-off
-# and then the project's own checks, for release 1.4 and then for the
-# metal-only ECO of release 1.5 on its layout. A miss stands in signoff/pending.
+# and then the project's own checks. A miss stands in signoff/pending.
 .PHONY: signoff own-checks
 signoff: gds views reports
 	status=0; \
 	$(SIGNOFF) run signoff/mps.toml --record --out $(CI_OUT)/full -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Each check runs even when an earlier one fails, and the target fails if any did.

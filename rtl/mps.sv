@@ -56,6 +56,7 @@ module mps
   logic                          window_start;
   logic                          segment_accept;
   logic                          segment_drop;
+  logic                          cancel_clip;
   logic                          segment_last;
   logic                          segment_buffer;
   logic [5:0]                    segment_position;
@@ -193,6 +194,7 @@ module mps
     .user_write   (user_write),
     .aligned      (aligned),
     .overrun      (segment_drop),
+    .clipped      (cancel_clip),
     .searching    (searching),
     .tail_valid   (tail_valid),
     .tail_write   (tail_write),
@@ -378,6 +380,7 @@ module mps
     .record_push       (search_push),
     .record            (search_record),
     .dumping           (search_claim),
+    .clip_take         (cancel_clip),
     .host_tail_valid   (tail_valid),
     .host_tail_write   (tail_write),
     .host_tail_address (tail_address),

@@ -36,6 +36,7 @@ module mps_cancel
   output logic        record_push,
   output record_t     record,
   output logic        dumping,
+  output logic        clip_take,
 
   // tail memory, shared with the register file
   input  logic        host_tail_valid,
@@ -97,7 +98,6 @@ module mps_cancel
   logic        compare_window;
   logic [7:0]  compare_hypothesis;
   logic        peak_take;
-  logic        clip_take;
   logic [23:0] peak_next_power;
   logic [7:0]  peak_next_hypothesis;
   logic        path_last;

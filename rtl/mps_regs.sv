@@ -31,6 +31,7 @@ module mps_regs
   // status
   input  logic [USERS-1:0]      aligned,
   input  logic                  overrun,
+  input  logic                  clipped,
   input  logic                  searching,
 
   // tail memory
@@ -49,6 +50,7 @@ module mps_regs
 
   logic        gclk;
   logic        overrun_flag;
+  logic        clipped_flag;
   logic [2:0]  tail_wait;
 
   logic        select_id;
@@ -172,6 +174,16 @@ module mps_regs
     end
   end
 
+  // sticky clipped flag, set when pass 0 reads a profile value of 2^24 - 1,
+  // cleared by writing 1 to bit 2; a set wins over a clear in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped_flag <= 1'b0;
+    end else begin
+      clipped_flag <= clipped | (clipped_flag & ~(write_enable & select_status & host_wdata[2]));
+    end
+  end
+
   // read data
   always_comb begin
     read_value = '0;
@@ -191,7 +203,7 @@ module mps_regs
       read_value[23:0] = threshold;
     end
     if (select_status) begin
-      read_value[1:0] = {searching, overrun_flag};
+      read_value[2:0] = {clipped_flag, searching, overrun_flag};
     end
     if (select_code_number) begin
       read_value[23:0] = code_number[user_index];
