@@ -158,7 +158,7 @@ ci-model:
 	python3 -m model.selftest
 	! python3 -m model.selftest --wrong-input > $(B)/selftest_wrong.log 2>&1 || { echo "self-test passed a wrong input"; exit 1; }
 	rm -rf $(B)/cases && python3 -m model.gen_cases --out $(B)/cases > /dev/null
-	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit --exclude=lef --exclude=gds
+	diff -r -q tests/cases $(B)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit --exclude=lef --exclude=gds --exclude=resetrace
 	! tests/views/check_sdc.sh flow/mps_func.sdc > $(B)/check_sdc_wrong.log 2>&1 || { echo "SDC check passed a sourced file"; exit 1; }
 	python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/base.lef
 	! python3 flow/compare_lef.py tests/cases/lef/base.lef tests/cases/lef/moved_pin.lef > $(B)/compare_lef_wrong.log 2>&1 \
@@ -196,6 +196,8 @@ ci-function:
 	! tests/formal/run.sh --fault > $(B)/formal_fault.log 2>&1 || { echo "a unit proof passed its fault task"; exit 1; }
 
 ci-flow: place
+	$(MAKE) --no-print-directory resetrace
+	$(MAKE) --no-print-directory resetrace-fault
 	$(SIGNOFF) run signoff/mps.toml --early $(B)/3_4_place_detail.odb --out $(CI_OUT)/ci_early -j $(THREADS)
 	$(MAKE) --no-print-directory check-floorplan
 	! $(MAKE) --no-print-directory check-floorplan CHECK_INPUT=tests/cases/floorplan/wrong_sides.def \
@@ -217,6 +219,7 @@ signoff: gds views reports
 # Each check runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := "tests/scan/run.sh $(B)/6_final.odb" \
   "tests/fourstate/run.sh" \
+  "tests/resetrace/run.sh $(B)/6_final.odb" \
   "$(MAKE) --no-print-directory check-floorplan CHECK_INPUT=$(B)/6_final.odb" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory slice-check" \
@@ -233,6 +236,26 @@ unit-cancel:
 	patch -d $(UNIT_BUILD)/fault -p1 --batch --fuzz=0 < tests/cases/unit/clip_count_8bit.patch > /dev/null
 	! UNIT_BUILD=$(UNIT_BUILD)/fault_run tests/unit/run_cancel_clip.sh $(UNIT_BUILD)/fault/rtl > $(UNIT_BUILD)/unit_8bit.log 2>&1 \
 	  || { echo "the unit bench passed an 8-bit counter"; exit 1; }
+
+# Reset race check of a gate-level netlist (tests/resetrace): rst_n unknown for a whole cycle around
+# a tail write and around records on the report port. CI runs it on the synthesized netlist, and
+# the tail write on a copy synthesized with release 1.5's synchronizer, whose second stage was
+# cleared by the pin at once, where it must fail. The own checks run it on the final netlist.
+RESETRACE_FAULT := $(abspath build/resetrace_fault)
+.PHONY: resetrace resetrace-fault
+resetrace: $(B)/1_2_yosys.v
+	BUILD_DIR=$(abspath build/resetrace) tests/resetrace/run.sh $(B)/1_2_yosys.v
+
+resetrace-fault:
+	rm -rf $(RESETRACE_FAULT) && mkdir -p $(RESETRACE_FAULT) && cp -r rtl $(RESETRACE_FAULT)/rtl
+	patch -d $(RESETRACE_FAULT) -p1 --batch --fuzz=0 < tests/cases/resetrace/clear_at_once.patch > /dev/null
+	$(MAKE) --no-print-directory BUILD=$(RESETRACE_FAULT)/flow RTL="$$(echo $(RESETRACE_FAULT)/rtl/*.sv)" \
+	  synth > $(RESETRACE_FAULT)/synth.log 2>&1 \
+	  || { tail -n 20 $(RESETRACE_FAULT)/synth.log; exit 1; }
+	! RESETRACE_SCENARIOS=tail BUILD_DIR=$(RESETRACE_FAULT)/run tests/resetrace/run.sh $(RESETRACE_FAULT)/flow/1_2_yosys.v \
+	  > $(RESETRACE_FAULT)/run.log 2>&1 || { echo "the reset race check passed a synchronizer cleared at once"; exit 1; }
+	grep -q "^RESETRACE FAIL the tail memory may write at address" $(RESETRACE_FAULT)/run.log \
+	  || { tail -n 20 $(RESETRACE_FAULT)/run.log; echo "the reset race check failed the old synchronizer for another reason"; exit 1; }
 
 # The kit's extra DRC rules, which the whole run leaves out, on their own cores
 .PHONY: drc-extra

@@ -46,7 +46,7 @@ eco-src: $(ECO_SRC)/design.json
 eco-cases: $(ECO_SRC)/design.json
 	rm -rf $(ECO_DIR)/cases
 	cd $(ECO_SRC) && $(PYTHON) -m model.gen_cases --out $(ECO_DIR)/cases > /dev/null
-	diff -r -q $(ECO_SRC)/tests/cases $(ECO_DIR)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit --exclude=lef --exclude=gds
+	diff -r -q $(ECO_SRC)/tests/cases $(ECO_DIR)/cases --exclude=floorplan --exclude=power --exclude=eco --exclude=unit --exclude=lef --exclude=gds --exclude=resetrace
 
 # Patched synthesis, with release 1.2's settings
 $(ECO_SYNTH)/1_2_yosys.v: $(ECO_SRC)/design.json
