@@ -237,25 +237,34 @@ unit-cancel:
 	! UNIT_BUILD=$(UNIT_BUILD)/fault_run tests/unit/run_cancel_clip.sh $(UNIT_BUILD)/fault/rtl > $(UNIT_BUILD)/unit_8bit.log 2>&1 \
 	  || { echo "the unit bench passed an 8-bit counter"; exit 1; }
 
-# Reset race check of a gate-level netlist (tests/resetrace): rst_n unknown for a whole cycle around
-# a tail write and around records on the report port. CI runs it on the synthesized netlist, and
-# the tail write on a copy synthesized with release 1.5's synchronizer, whose second stage was
-# cleared by the pin at once, where it must fail. The own checks run it on the final netlist.
+# Reset race check of a gate-level netlist (tests/resetrace): a reset pin unknown for a whole cycle
+# around a tail write, records on the report port and a frame passing the ring node. CI runs it on
+# the synthesized netlist, and on two copies synthesized with older synchronizers, where every
+# scenario that their fault reaches must fail: release 1.5's, whose second stage the pin cleared at
+# once, and one whose second stage sampled the first and drove the reset itself. The own checks run
+# it on the final netlist.
 RESETRACE_FAULT := $(abspath build/resetrace_fault)
 .PHONY: resetrace resetrace-fault
 resetrace: $(B)/1_2_yosys.v
 	BUILD_DIR=$(abspath build/resetrace) tests/resetrace/run.sh $(B)/1_2_yosys.v
 
+# resetrace_fault_run,PATCH,SCENARIOS THAT MUST FAIL
+define resetrace_fault_run
+	rm -rf $(RESETRACE_FAULT)/$(1) && mkdir -p $(RESETRACE_FAULT)/$(1) && cp -r rtl $(RESETRACE_FAULT)/$(1)/rtl
+	patch -d $(RESETRACE_FAULT)/$(1) -p1 --batch --fuzz=0 < tests/cases/resetrace/$(1).patch > /dev/null
+	$(MAKE) --no-print-directory BUILD=$(RESETRACE_FAULT)/$(1)/flow RTL="$$(echo $(RESETRACE_FAULT)/$(1)/rtl/*.sv)" \
+	  synth > $(RESETRACE_FAULT)/$(1)/synth.log 2>&1 || { tail -n 20 $(RESETRACE_FAULT)/$(1)/synth.log; exit 1; }
+	! BUILD_DIR=$(RESETRACE_FAULT)/$(1)/run tests/resetrace/run.sh $(RESETRACE_FAULT)/$(1)/flow/1_2_yosys.v \
+	  > $(RESETRACE_FAULT)/$(1)/run.log 2>&1 || { echo "the reset race check passed $(1)"; exit 1; }
+	for scenario in $(2); do \
+	  grep -qx "resetrace: scenario $$scenario FAIL" $(RESETRACE_FAULT)/$(1)/run.log \
+	    || { tail -n 30 $(RESETRACE_FAULT)/$(1)/run.log; echo "the reset race check passed $(1) in the $$scenario scenario"; exit 1; }; \
+	done
+endef
+
 resetrace-fault:
-	rm -rf $(RESETRACE_FAULT) && mkdir -p $(RESETRACE_FAULT) && cp -r rtl $(RESETRACE_FAULT)/rtl
-	patch -d $(RESETRACE_FAULT) -p1 --batch --fuzz=0 < tests/cases/resetrace/clear_at_once.patch > /dev/null
-	$(MAKE) --no-print-directory BUILD=$(RESETRACE_FAULT)/flow RTL="$$(echo $(RESETRACE_FAULT)/rtl/*.sv)" \
-	  synth > $(RESETRACE_FAULT)/synth.log 2>&1 \
-	  || { tail -n 20 $(RESETRACE_FAULT)/synth.log; exit 1; }
-	! RESETRACE_SCENARIOS=tail BUILD_DIR=$(RESETRACE_FAULT)/run tests/resetrace/run.sh $(RESETRACE_FAULT)/flow/1_2_yosys.v \
-	  > $(RESETRACE_FAULT)/run.log 2>&1 || { echo "the reset race check passed a synchronizer cleared at once"; exit 1; }
-	grep -q "^RESETRACE FAIL the tail memory may write at address" $(RESETRACE_FAULT)/run.log \
-	  || { tail -n 20 $(RESETRACE_FAULT)/run.log; echo "the reset race check failed the old synchronizer for another reason"; exit 1; }
+	$(call resetrace_fault_run,clear_at_once,tail report ring)
+	$(call resetrace_fault_run,one_sampling_stage,tail report ring)
 
 # The kit's extra DRC rules, which the whole run leaves out, on their own cores
 .PHONY: drc-extra

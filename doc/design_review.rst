@@ -582,3 +582,103 @@ findings; the fixes were made before the release build.
      - Chain 4 was written to the listing as a Tcl list.
      - Written with spaces, as the stitching stage does.
      - ``flow/scripts/eco_spare.tcl``
+
+Release 1.6: resets taken at a clock edge
+-----------------------------------------
+
+A failing case was filed against release 1.5: a core reset asserted near a
+``clk`` edge while a ``TAIL`` write was being loaded into the tail memory's
+pins wrote the firmware's data at an address made partly of the firmware's
+bits and partly of the cancel unit's idle address. The fix and its first
+development build (run 34) were then read by a reviewer who had not written
+them: the RTL of every module with a port or memory register, the flow
+scripts and constraints, the reset race check on run 34's synthesized
+netlist and on variants of it, and the bench with core resets shortened to
+1 ns. Sign-off, the final netlist, four-state and scan shift simulations were
+not part of that reading. Rows T1 to T3 come from the filed case and the
+check written for it, T4 to T8 from the reading. The fixes of T4 to T8 were
+made before the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - T1
+     - high
+     - ``rst_n`` falls late in the cycle in which a ``TAIL[5]`` write is
+       loaded into the tail memory's pins. The synchronizer cleared both its
+       stages from the pin, so ``host_valid`` and the other registers cleared
+       at once changed in mid-cycle, and the pin registers took the write
+       with address ``x0000x0x``, between the firmware's 0x05 and the idle
+       0x80. The wrong entry survives every later core reset.
+     - The synchronizer's stages after the first have no clear, so the reset
+       changes only just after an edge. The edge that takes it completes as
+       without it, and at the next edge the strobes take their reset values.
+     - ``tests/resetrace`` (tail scenario), in CI and the own checks, and
+       its failure on release 1.5's synchronizer (``make resetrace-fault``)
+   * - T2
+     - high
+     - The same reset while a record is held on the report port: the port's
+       registers took ``rpt_valid`` and ``rpt_data`` partly from before the
+       clears, so a held record changed and could be taken unknown.
+     - As T1.
+     - ``tests/resetrace`` (report scenario) and ``make resetrace-fault``
+   * - T3
+     - medium
+     - A ring reset while a frame for another copy passes the node: a
+       forwarded byte left as ``x0x0x0x0``. The next copy would see a byte
+       made of two values.
+     - As T1, in the ring domain's synchronizer, which is the same module.
+     - ``tests/resetrace`` (ring scenario) and ``make resetrace-fault``
+   * - T4
+     - medium
+     - In the first fix the second stage sampled the first and drove the
+       reset itself. When ``rst_n`` falls within its aperture it goes
+       metastable, and a runt on the reset tree can clear some of the record
+       queue's pointers and not others. The port can then offer a stale
+       record for a cycle.
+     - A third stage without clear, so the stage that drives the reset
+       samples one that had a whole cycle to settle. The reset is now
+       released at the third edge after the pin rises, one edge later than
+       in release 1.5, and the interface and the bench moved with it.
+     - ``tests/resetrace`` with a synchronizer flop unknown for 2 ns after
+       it samples an unknown input; it fails on the first fix's
+       synchronizer in all three scenarios (``make resetrace-fault``)
+   * - T5
+     - medium
+     - The check's first model settled such a flop 0.05 ns after the edge
+       from its old value, so no unknown ever left it and the first fix
+       passed by construction.
+     - The flop's output stays unknown for 2 ns before it settles to 0 or
+       to 1, each in a run of its own.
+     - as T4
+   * - T6
+     - low
+     - ``ring_rst_n`` was never raced, and the failing run on the old
+       synchronizer covered only the tail write, so a check that could no
+       longer fail in the other scenarios would go unnoticed.
+     - A ring scenario, and both faulty synchronizers run in every scenario,
+       each of which must fail.
+     - ``make resetrace-fault``
+   * - T7
+     - low
+     - A ``TAIL`` write answered ``DROPPED`` is written or not depending on
+       the edge that takes the reset (both seen), and the documents did not
+       say so.
+     - The interface (section Resets) and the integration notes (the
+       ``DROPPED`` row) say that the entry holds its old or its new value
+       and that firmware writes it again.
+     - documents
+   * - T8
+     - low
+     - The documents gave the window in which a reset is taken one edge
+       later as a setup time, said that every register holds its reset
+       value (only those with a reset do), and had no review rows for the
+       change.
+     - Corrected.
+     - documents

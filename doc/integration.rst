@@ -410,7 +410,8 @@ ring. The master handles the answers as follows:
        read only.
    * - ``DROPPED``
      - Reloads the copy's registers, which a core reset has returned to
-       their reset values
+       their reset values, and writes a dropped ``TAIL`` entry again. The
+       entry holds either its old or its new value.
    * - byte 24 wrong
      - Resends. The response was corrupted after the serving copy.
 
@@ -434,9 +435,18 @@ Resets
 
 ``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring node
 and its side of the crossing (``ring_clk`` domain). Both are active low and
-may be asserted at any time, in any order and on one copy alone. Each
-asserts at once and is released inside the block at the second rising edge
-of its own clock after the pin rises. The other domain, and the other copies,
+may be asserted at any time, in any order and on one copy alone. Each is
+caught at once, however short, and asserted inside the block at the second
+rising edge of its own clock after the pin falls (possibly the third when
+the pin falls within 5 ns of the first edge for ``rst_n``, 21 ns for
+``ring_rst_n``). The domain's registers hold their reset values from
+the edge after that, and the reset is released inside the block at the third
+rising edge of its own clock after the pin rises (the fourth within the
+same margins). The edge that takes a reset
+completes as without it, so a ``TAIL`` access, a record on the report port
+and a byte on the ring are whole on either side of it. Release 1.5 and
+earlier asserted at once and released at the second edge, and the edge that
+took a reset could take a part of each. The other domain, and the other copies,
 carry on meanwhile. What is seen at the ports is given in *Saltpeter-MPS
 interface*, section Resets.
 
@@ -467,8 +477,10 @@ interface*, section Resets.
      - ``NOT_READY`` until the core side has seen the reset and is idle,
        then ``OK``
 
-At power-up we assert both resets with both clocks running, release them in
-any order, and then read ``ID`` from each copy until it answers ``OK``. The
+At power-up we assert both resets with both clocks running, hold each low
+for at least four rising edges of its clock (its outputs are known from the
+third), release them in any order, and then read ``ID`` from each copy until
+it answers ``OK``. The
 tail memory is not reset, so firmware loads ``TAIL`` after power-up, and it
 survives a later core reset. A ring reset of one copy cuts the ring for all
 the others while it lasts, so the master sends no frames while any

@@ -177,13 +177,38 @@ the port 3.9 ns into the cycle. An SRAM's read register is enabled by the
 read strobe of the previous cycle, registered in the wrapper, because the
 macro's output changes only on a read.
 
-Each reset input goes through ``mps_reset_sync``, which asserts at once and
-releases at the second rising edge of its clock after the pin rises. In
-``shift`` the synchronizer is bypassed by ``test_mode`` so that the tester
-controls the resets. Registers at the ports and on the macros' strobes take
-the synchronized reset synchronously. Their neighbour (the chip logic or the
-macro) is not in reset and must not see an edge in mid-cycle. Other control
-registers may use it asynchronously, and datapath registers have no reset.
+Each reset input goes through ``mps_reset_sync``. The pin clears its first
+stage at once, so a reset of any length is caught. The second and third
+stages have no clear and form a two-flop synchronizer, and the third drives
+the domain's reset. The reset therefore changes only just after a rising edge
+of its clock, and the flop that drives it has sampled one that had a whole
+cycle to settle. It asserts at the second rising edge after the pin falls,
+and releases at the third rising edge after the pin rises, each one edge
+later when the pin changes within the bound of its path (half a period) and
+the first stage's delays before an edge. In ``shift`` the synchronizer is bypassed by
+``test_mode`` so that the tester controls the resets. Registers at the ports
+and on the macros' strobes take the synchronized reset synchronously. Their
+neighbour (the chip logic or the macro) is not in reset and must not see an
+edge in mid-cycle, nor a value taken partly before the reset and partly after
+it. Other control registers may use it asynchronously, and datapath registers
+have no reset.
+
+Since the reset changes only just after an edge, the registers that it clears
+at once change after that edge too, and the edge completes as it would
+without a reset. At the next edge the ports' and strobes' registers take
+their reset values, because the reset reaches their inputs through a timed
+path from the third stage. A register with several bits therefore never
+takes some bits from before the clears and some from after. Up to release
+1.5 the pin cleared the synchronizer's second stage too, so the reset, and
+every register that it clears, changed at any moment of the cycle. A tail
+write being loaded into the memory's pins could then be taken with an address
+made of both the firmware's and the cancel unit's bits, a record held on the
+report port could change, and a byte leaving the ring node could mix two
+values. A synchronizer whose second stage sampled the first and drove the
+reset itself would show the same faults, more rarely, whenever that stage went
+metastable. The project's reset race check (``tests/resetrace``) shows all
+three faults on either of those synchronizers and none on this one.
+
 Both clocks keep running during either reset. What each reset does on its own
 is described under `Resets of one domain`_.
 
@@ -675,10 +700,12 @@ Resets of one domain
 
 A core reset clears the ``clk`` domain, empties the event and record queues
 and holds ``rpt_valid`` low. Chips are ignored until the core leaves reset.
-The memories keep their contents. The tail therefore survives a core reset,
-and an old profile does no harm because a window writes its profile before
-reading it. The ring keeps forwarding frames and answers frames for this node
-with ``NOT_READY`` or ``DROPPED``.
+The edge at which the reset is taken completes as without it: a tail access
+loaded into the memory's pins at that edge or before is done as requested,
+and a record on the port is held, or taken and replaced by the next one, as
+usual. From the next edge ``rpt_valid`` is low and every register with a
+reset holds its reset value. A ``TAIL`` write answered ``DROPPED`` may
+therefore have been written or not, but never in part.
 
 A ring reset clears the node and its side of the crossing and sets the ring
 outputs to idle. The node sends idle until a new frame bit arrives, so the

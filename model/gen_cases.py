@@ -467,7 +467,7 @@ def case_resets(lanes):
     case.op(CORE_RESET, a=m.THRESHOLD, b=4, c=3, status=NOT_READY)
     case.ring_frames += 2
 
-    # After the reset: registers at reset values, chips from the third edge taken
+    # After the reset: registers at reset values, chips from the fourth edge taken
     case.new_section()
     first = case.slot(600, sof=True, gap=1500)
     case.read(m.CTRL, 0, retry=True)
@@ -475,7 +475,7 @@ def case_resets(lanes):
                            (m.code_num_addr(0), 0), (m.user_offset_addr(1), 0)]:
         case.read(address, value)
     # USER_OFFSET is 0 after the reset, so every user restarts on the smp_sof
-    # chip at the third edge and is aligned if that chip was taken
+    # chip at the fourth edge and is aligned if that chip was taken
     for user in range(4):
         case.read(m.user_status_addr(user), 1)
     case.at(first, 599)
@@ -490,7 +490,7 @@ def case_resets(lanes):
     case.write(m.THRESHOLD, 1500)
     case.write(m.CTRL, 0x13)
     case.write(m.SEG_OFFSET, 20)
-    # The first window has the reset's four slots. Had a chip at the second
+    # The first window has the reset's four slots. Had a chip at the third
     # edge after the reset started a slot, the later windows would be shifted.
     for _ in range(2):
         case.slot(600, gap=1500)
@@ -498,9 +498,10 @@ def case_resets(lanes):
     case.slot(600, gap=int(1.3 * correlate))
     window = case.slot(600, gap=correlate + search + 6000)
     case.wait_records(4 + 60)
-    # Ring reset before the check byte: no write, idle until the next frame
-    # bit, and a frame bit at the first edge after the release is ignored
-    case.op(RING_RESET, a=m.THRESHOLD, b=5, c=3, d=0x00000777, e=1500, status=1)
+    # Ring reset before the check byte: bytes forwarded until the node takes
+    # the reset, no write, idle until the next frame bit, and frame bits at the
+    # first three edges after the release ignored
+    case.op(RING_RESET, a=m.THRESHOLD, b=5, c=3, d=0x3C5A0777, e=1500, status=1)
     # Ring reset after the response started: the write has been done
     case.op(RING_RESET, a=m.code_num_addr(3), b=21, c=2, d=0x00ABCDEF, e=0xABCDEF)
     case.ring_frames += 4
@@ -618,7 +619,7 @@ def case_saturation(lanes):
     # clock, so that the clearing write below lands in the cycle after the last
     # clip. Pass 1 finds 2^24 - 1 at hypothesis 121 again, which must not set
     # CLIPPED.
-    case.wait_cycles(10)
+    case.wait_cycles(9)
     case.ready(READY_HIGH)
     case.wait_records(33 + 256)
     case.wait_cycles(77)

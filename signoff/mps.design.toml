@@ -35,13 +35,13 @@ reason = "the flow swaps in scan flops and stitches the nine chains after synthe
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset pin reaches only u_core_reset, which asserts at once and releases on the second clk edge"
+reason = "the core reset pin clears only the first stage of u_core_reset, at once; its second and third stages, a two-flop synchronizer, assert the core reset two clk edges later and release it on the third edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "the ring reset pin reaches only u_ring_reset, which asserts at once and releases on the second ring_clk edge"
+reason = "the ring reset pin clears only the first stage of u_ring_reset, at once; its second and third stages, a two-flop synchronizer, assert the ring reset two ring_clk edges later and release it on the third edge"
 
 # Ring crossing
 

@@ -1,21 +1,23 @@
-// Reset race check: a gate-level netlist of mps in four-state simulation, with rst_n unknown for one
-// whole clk cycle, as a pin that falls at an unknown moment of that cycle. A net that can change in
-// mid-cycle then reads unknown until the next edge, and a register whose input is unknown at the
-// edge takes an unknown value, bit by bit. The memories and the report port must still see a whole
-// access or record: whenever the tail memory may write, its address and data must be known and be
-// those of the firmware's write, and whenever rpt_valid may be high, rpt_data must be known.
+// Reset race check: a gate-level netlist of mps in four-state simulation, with a reset pin unknown for
+// one whole cycle of its clock, as a pin that falls at an unknown moment of that cycle. A net that can
+// change in mid-cycle then reads unknown until it settles, and a register whose input is unknown at
+// an edge takes an unknown value, bit by bit. The memories and the ports must still see a whole
+// access, record or byte: whenever the tail memory may write, its address and data must be known and
+// be those of the firmware's write, whenever rpt_valid may be high rpt_data must be known, a held
+// record must not change, and the ring outputs must be known.
 //
-// The one register that samples the pin itself, the second stage of the reset synchronizer, cannot
-// be told apart from a metastable flip-flop in this model: when it takes an unknown input with its
-// own reset inactive, it is resolved to +resolve (0 or 1) for one cycle, the two ways a real flop
-// settles. A register that takes an unknown value through its clear is left unknown.
+// A flip-flop of a reset synchronizer that samples an unknown input with its own reset inactive would
+// go metastable in silicon. Its output is left unknown for +meta_ns after the edge (2 ns by default)
+// and then settled to +resolve (0 or 1) until the next edge. A register that turns unknown through its
+// clear stays unknown.
 //
-// Two scenarios (+scenario=tail or report): a firmware write to TAIL[5], and a window whose profile
+// Scenarios (+scenario=tail, report or ring): a firmware write to TAIL[5]; a window whose profile
 // records leave while rpt_ready is low one cycle in three, so that records are both held and taken
-// with the next one offered at once. A run without a race prints the edges to race at.
-// Plusargs: +race_edge=N puts the unknown cycle just before clk edge N (no race without it),
-// +resolve=0|1. run.sh writes resetrace_names.svh, which names the netlist's tail memory and the
-// synchronizer's second stage (probe_* wires, force_second and release_second).
+// with the next one offered at once; a frame for another node passing through. A run without a race
+// prints the edges to race at, and +race_edge=N then puts the unknown cycle just before edge N of the
+// scenario's clock (clk, or ring_clk for the ring scenario). +trace prints the ring port at each
+// ring_clk edge. run.sh writes resetrace_names.svh, which names the tail memory and the synchronizers'
+// flops in the netlist.
 `timescale 1ns/1ps
 
 module mps_resetrace_tb;
@@ -87,17 +89,17 @@ module mps_resetrace_tb;
   int ring_edges = 0;
   int race_edge = 0;
   int resolve = 0;
+  real meta_ns = 2.0;
+  string scenario = "tail";
+  bit judge = 1'b0;
   int write_edge = -1;
   int held_edge = -1;
   int next_edge = -1;
-  int records = 0;
+  int pass_edge = -1;
   bit profile_seen = 1'b0;
   logic held_valid = 1'b0;
   logic held_ready = 1'b0;
   logic [47:0] held_data = '0;
-  string scenario = "tail";
-  bit judge = 1'b0;
-  bit resolved = 1'b0;
 
   always @(posedge clk) edges <= edges + 1;
   always @(posedge ring_clk) ring_edges <= ring_edges + 1;
@@ -107,10 +109,13 @@ module mps_resetrace_tb;
 
   function automatic void fail(input string text);
     errors++;
-    if (errors <= 20) $display("RESETRACE FAIL %s (after clk edge %0d, time %0t)", text, edges, $time);
+    if (errors <= 20) begin
+      $display("RESETRACE FAIL %s (after clk edge %0d, ring_clk edge %0d, time %0t)", text, edges, ring_edges,
+               $time);
+    end
   endfunction
 
-  // What the tail memory and the report port take at the next edge, judged at each falling edge
+  // Tail memory and report port, judged at each falling clk edge
   always @(negedge clk) begin
     logic men;
     logic wen;
@@ -124,7 +129,8 @@ module mps_resetrace_tb;
     if (judge) begin
       if (men !== 1'b0 && wen !== 1'b0) begin
         if ((^{addr, din}) === 1'bx) begin
-          fail($sformatf("the tail memory may write at address %b with data %b (MEN %b, WEN %b)", addr, din, men, wen));
+          fail($sformatf("the tail memory may write at address %b with data %b (MEN %b, WEN %b)", addr, din, men,
+                         wen));
         end else if (addr !== TailAddress[7:0] || din !== TailData) begin
           fail($sformatf("the tail memory may write %h at %h, not the firmware's %h at %h", din, addr, TailData,
                          TailAddress[7:0]));
@@ -140,7 +146,6 @@ module mps_resetrace_tb;
         fail($sformatf("a held record changed from %h to %h with rpt_valid %b", held_data, rpt_data, rpt_valid));
       end
     end
-    // Report events, for the races of the report scenario
     if (judge && scenario == "report" && profile_seen) begin
       if (held_valid === 1'b1 && held_ready === 1'b0 && rpt_valid === 1'b1 && held_edge < 0) begin
         held_edge = edges;
@@ -156,16 +161,20 @@ module mps_resetrace_tb;
     held_data = rpt_data;
   end
 
-  // rpt_ready is low one cycle in three, set at each falling edge
-  always @(negedge clk) begin
-    rpt_ready = (edges % 3) != 0;
+  // Ring outputs, judged at each falling ring_clk edge
+  always @(negedge ring_clk) begin
+    if ($test$plusargs("trace")) $display("trace: ring_clk edge %0d ring_rst_n %b in %b:%h out %b:%h", ring_edges, ring_rst_n,
+                                          ring_in_frame, ring_in_data, ring_out_frame, ring_out_data);
+    if (judge && (^{ring_out_frame, ring_out_data}) === 1'bx) begin
+      fail($sformatf("ring_out_frame %b, ring_out_data %b", ring_out_frame, ring_out_data));
+    end
   end
 
+  // rpt_ready is low one cycle in three
+  always @(negedge clk) rpt_ready = (edges % 3) != 0;
+
   always @(posedge clk) begin
-    if (judge && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
-      records++;
-      if (rpt_data[47:45] === 3'd2) profile_seen = 1'b1;
-    end
+    if (judge && rpt_valid === 1'b1 && rpt_ready === 1'b1 && rpt_data[47:45] === 3'd2) profile_seen = 1'b1;
   end
 
   // Ring master, as in the four-state check
@@ -187,12 +196,12 @@ module mps_resetrace_tb;
     ring_in_data = data;
   endtask
 
-  task automatic access(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
-                        output logic [7:0] status, output logic [31:0] read_data);
+  task automatic access(input logic [7:0] hops, input logic [7:0] command, input logic [15:0] address,
+                        input logic [31:0] data, output logic [7:0] status, output logic [31:0] read_data);
     frame_t request;
     frame_t response;
     int first_edge;
-    request[0] = 8'h00;
+    request[0] = hops;
     request[1] = command;
     request[2] = address[15:8];
     request[3] = address[7:0];
@@ -201,10 +210,14 @@ module mps_resetrace_tb;
     request[6] = data[15:8];
     request[7] = data[7:0];
     request[8] = crc8(request, 1, 7);
-    for (int i = 9; i <= 24; i++) request[i] = 8'h00;
+    for (int i = 9; i <= 24; i++) request[i] = 8'hA0 + 8'(i);
     for (int i = 0; i < 25; i++) begin
       ring_put(i == 0, request[i]);
       if (i == 0) first_edge = ring_edges;
+      if (i == 12 && hops != 8'h00 && pass_edge < 0) begin
+        pass_edge = ring_edges + 1;
+        $display("resetrace: a passing frame's bytes leave the node at ring_clk edge %0d", pass_edge);
+      end
     end
     ring_put(1'b0, 8'h00);
     while (ring_edges < first_edge + 27) @(negedge ring_clk);
@@ -213,7 +226,7 @@ module mps_resetrace_tb;
     read_data = {response[20], response[21], response[22], response[23]};
   endtask
 
-  // Chip driver for the report scenario: one-slot windows of 400 chips
+  // Chip driver for the report scenario: 400-chip slots
   int slot_number = 0;
   int chip_number = 0;
   bit slot_go = 1'b0;
@@ -241,50 +254,66 @@ module mps_resetrace_tb;
     send_slot(1'b0);
   end
 
-  // The race: rst_n unknown from just after edge race_edge - 1 to just after edge race_edge, then low
+  function automatic void finish();
+    if (errors == 0) begin
+      $display("RESETRACE PASS");
+    end else begin
+      $display("RESETRACE FAIL %0d errors", errors);
+    end
+    $finish(0);
+  endfunction
+
+  // The race
+  // The pin is unknown from just after edge race_edge - 1 to just after edge race_edge, then low. A
+  // synchronizer flop about to sample an unknown input with its reset inactive is marked just before
+  // the edge, and settled meta_ns after it.
   initial begin : race
-    if (!$value$plusargs("race_edge=%d", race_edge)) race_edge = 0;
+    bit ring;
+    bit marked;
+    real period;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "tail";
+    if (!$value$plusargs("race_edge=%d", race_edge)) race_edge = 0;
     if (!$value$plusargs("resolve=%d", resolve)) resolve = 0;
+    if (!$value$plusargs("meta_ns=%f", meta_ns)) meta_ns = 2.0;
+    ring = scenario == "ring";
+    period = ring ? RingPeriod : ClkPeriod;
     if (race_edge > 0) begin
-      wait (edges == race_edge - 1);
+      if (ring) wait (ring_edges == race_edge - 1);
+      else wait (edges == race_edge - 1);
       #0.2;
-      rst_n = 1'bx;
-      // Just before the edge: a second stage that is about to take an unknown input with its own
-      // reset inactive keeps its output until 0.05 ns after the edge, and then settles.
-      #(ClkPeriod - 0.3);
-      if ($isunknown(probe_second_d) && probe_second_reset_b === 1'b1) begin
-        force_second(probe_second_q);
-        resolved = 1'b1;
+      if (ring) ring_rst_n = 1'bx;
+      else rst_n = 1'bx;
+      #(period - 0.3);
+      marked = ring ? synchronizer_sampling_unknown_ring() : synchronizer_sampling_unknown_core();
+      if (ring) wait (ring_edges == race_edge);
+      else wait (edges == race_edge);
+      #(meta_ns);
+      if (marked) begin
+        if (ring) settle_ring(resolve[0]);
+        else settle_core(resolve[0]);
+        $display("resetrace: a synchronizer flop took an unknown input at edge %0d, settled to %0d after %.2f ns",
+                 race_edge, resolve, meta_ns);
       end
-      wait (edges == race_edge);
+      if (ring) ring_rst_n = 1'b0;
+      else rst_n = 1'b0;
+      if (ring) wait (ring_edges == race_edge + 1);
+      else wait (edges == race_edge + 1);
       #0.05;
-      if (resolved) begin
-        force_second(resolve[0]);
-        $display("resetrace: the synchronizer's second stage took an unknown input at edge %0d, resolved to %0d",
-                 race_edge, resolve);
+      if (marked) begin
+        if (ring) release_ring();
+        else release_core();
       end
-      #0.15;
-      rst_n = 1'b0;
-      wait (edges == race_edge + 1);
-      #0.05;
-      if (resolved) release_second();
-      wait (edges == race_edge + 6);
+      if (ring) wait (ring_edges == race_edge + 6);
+      else wait (edges == race_edge + 6);
       #1;
-      if (errors == 0) begin
-        $display("RESETRACE PASS");
-      end else begin
-        $display("RESETRACE FAIL %0d errors", errors);
-      end
-      $finish(0);
+      finish();
     end
   end
 
   initial begin
     #2_000_000;
     fail("watchdog");
-    $display("RESETRACE FAIL %0d errors", errors);
-    $finish(0);
+    finish();
   end
 
   initial begin : director
@@ -295,48 +324,43 @@ module mps_resetrace_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (4) @(posedge clk);
-    repeat (2) @(posedge ring_clk);
+    repeat (3) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge ring_clk);
     judge = 1'b1;
     repeat (3) ring_put(1'b0, 8'h00);
 
-    access(CommandRead, 16'h0000, 32'h0, status, value);
+    access(8'h00, CommandRead, 16'h0000, 32'h0, status, value);
     if (status !== 8'h00 || value[31:16] !== 16'h4D50) fail($sformatf("ID read: status %h, value %h", status, value));
     if (scenario == "tail") begin
-      access(CommandWrite, TailAddress, {16'h0, TailData}, status, value);
+      access(8'h00, CommandWrite, TailAddress, {16'h0, TailData}, status, value);
       if (race_edge == 0) begin
         if (status !== 8'h00) fail($sformatf("tail write: status %h", status));
         if (write_edge < 0) fail("the tail memory took no write");
         $display("resetrace: the tail write is loaded into the memory's pins at clk edge %0d", write_edge);
       end
+    end else if (scenario == "ring") begin
+      access(8'h03, CommandWrite, 16'h0004, 32'h0012_3456, status, value);
+      if (race_edge == 0 && pass_edge < 0) fail("no frame passed the node");
     end else begin
-      // As the four-state check: user 0 aligns in the first slot, and the second slot's window
-      // searches it with its profile dumped
-      access(CommandWrite, 16'h0003, 32'd1, status, value);
-      access(CommandWrite, 16'h0002, 32'd8, status, value);
-      access(CommandWrite, 16'h0004, 32'd0, status, value);
-      access(CommandWrite, 16'h0010, 32'h00_5A_C3_96, status, value);
+      // User 0 aligns in the first slot, and the second slot's window searches it with its profile dumped
+      access(8'h00, CommandWrite, 16'h0003, 32'd1, status, value);
+      access(8'h00, CommandWrite, 16'h0002, 32'd8, status, value);
+      access(8'h00, CommandWrite, 16'h0004, 32'd0, status, value);
+      access(8'h00, CommandWrite, 16'h0010, 32'h00_5A_C3_96, status, value);
       slot_go = 1'b1;
       wait (slot_number == 0 && chip_number > 20);
-      access(CommandWrite, 16'h0001, 32'h11, status, value);
+      access(8'h00, CommandWrite, 16'h0001, 32'h11, status, value);
       if (status !== 8'h00) fail($sformatf("CTRL write: status %h", status));
       wait (slot_number == 1 && chip_number > 20);
-      access(CommandWrite, 16'h0001, 32'h00, status, value);
+      access(8'h00, CommandWrite, 16'h0001, 32'h00, status, value);
       wait (race_edge > 0 || (held_edge >= 0 && next_edge >= 0) || edges > 80000);
       if (race_edge == 0 && (held_edge < 0 || next_edge < 0)) fail("no record was held, or none taken with another behind it");
     end
-    if (race_edge == 0) begin
-      if (errors == 0) begin
-        $display("RESETRACE PASS");
-      end else begin
-        $display("RESETRACE FAIL %0d errors", errors);
-      end
-      $finish(0);
-    end
+    if (race_edge == 0) finish();
   end
 
 endmodule
