@@ -596,8 +596,8 @@ scripts and constraints, the reset race check on run 34's synthesized
 netlist and on variants of it, and the bench with core resets shortened to
 1 ns. Sign-off, the final netlist, four-state and scan shift simulations were
 not part of that reading. Rows T1 to T3 come from the filed case and the
-check written for it, T4 to T8 from the reading. The fixes of T4 to T8 were
-made before the release build.
+check written for it, T4 to T8 from the reading. T4 stays open. The fixes of
+T5 to T8 were made before the release build.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +616,8 @@ made before the release build.
        at once changed in mid-cycle, and the pin registers took the write
        with address ``x0000x0x``, between the firmware's 0x05 and the idle
        0x80. The wrong entry survives every later core reset.
-     - The synchronizer's stages after the first have no clear, so the reset
-       changes only just after an edge. The edge that takes it completes as
+     - The synchronizer's second stage has no clear, so the reset changes
+       only just after an edge. The edge that takes it completes as
        without it, and at the next edge the strobes take their reset values.
      - ``tests/resetrace`` (tail scenario), in CI and the own checks, and
        its failure on release 1.5's synchronizer (``make resetrace-fault``)
@@ -637,32 +637,36 @@ made before the release build.
      - ``tests/resetrace`` (ring scenario) and ``make resetrace-fault``
    * - T4
      - medium
-     - In the first fix the second stage sampled the first and drove the
-       reset itself. When ``rst_n`` falls within its aperture it goes
-       metastable, and a runt on the reset tree can clear some of the record
-       queue's pointers and not others. The port can then offer a stale
-       record for a cycle.
-     - A third stage without clear, so the stage that drives the reset
-       samples one that had a whole cycle to settle. The reset is now
-       released at the third edge after the pin rises, one edge later than
-       in release 1.5, and the interface and the bench moved with it.
-     - ``tests/resetrace`` with a synchronizer flop unknown for 2 ns after
-       it samples an unknown input; it fails on the first fix's
-       synchronizer in all three scenarios (``make resetrace-fault``)
+     - The second stage samples the first and drives the reset itself. When
+       ``rst_n`` falls within its aperture it can go metastable, and if it
+       stays between levels long enough a runt on the reset tree can clear
+       some of the record queue's pointers and not others before it settles
+       high. The port can then offer a stale record for a cycle.
+     - Open. A third stage without clear would close it, and a copy with one
+       passed the reset race check with the flop unknown for 2 ns. It moves
+       the release to the third edge after the pin rises, which the
+       interface does not give and the locked testbench fails (its
+       ``resets`` and ``saturation`` runs), so it is not in the release. The
+       rate depends on the flop's metastability constants, which the kit
+       does not give.
+     - ``make resetrace-metastable`` (fails in every scenario, a listed
+       miss); specification, section Clocks and resets
    * - T5
      - medium
      - The check's first model settled such a flop 0.05 ns after the edge
-       from its old value, so no unknown ever left it and the first fix
-       passed by construction.
-     - The flop's output stays unknown for 2 ns before it settles to 0 or
-       to 1, each in a run of its own.
-     - as T4
+       from its old value, so no unknown ever left it and a long metastable
+       interval could not show.
+     - The model is kept as the check's default, as a flop that settles
+       within its clock-to-output time, and ``+meta_ns`` leaves the flop
+       unknown for a stated time before it settles, each way in a run of its
+       own.
+     - ``make resetrace-metastable``
    * - T6
      - low
      - ``ring_rst_n`` was never raced, and the failing run on the old
        synchronizer covered only the tail write, so a check that could no
        longer fail in the other scenarios would go unnoticed.
-     - A ring scenario, and both faulty synchronizers run in every scenario,
+     - A ring scenario, and the old synchronizer runs in every scenario,
        each of which must fail.
      - ``make resetrace-fault``
    * - T7

@@ -436,18 +436,16 @@ Resets
 ``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring node
 and its side of the crossing (``ring_clk`` domain). Both are active low and
 may be asserted at any time, in any order and on one copy alone. Each is
-caught at once, however short, and asserted inside the block at the second
-rising edge of its own clock after the pin falls (possibly the third when
-the pin falls within 5 ns of the first edge for ``rst_n``, 21 ns for
-``ring_rst_n``). The domain's registers hold their reset values from
-the edge after that, and the reset is released inside the block at the third
-rising edge of its own clock after the pin rises (the fourth within the
-same margins). The edge that takes a reset
+caught at once, however short, and asserted inside the block at the first
+rising edge of its own clock after the pin falls. The domain's registers
+hold their reset values from the edge after that, and the reset is released
+inside the block at the second rising edge of its own clock after the pin
+rises. Each edge may come one later when the pin changes within 5 ns of an
+edge for ``rst_n``, or 21 ns for ``ring_rst_n``. The edge that takes a reset
 completes as without it, so a ``TAIL`` access, a record on the report port
 and a byte on the ring are whole on either side of it. Release 1.5 and
-earlier asserted at once and released at the second edge, and the edge that
-took a reset could take a part of each. The other domain, and the other copies,
-carry on meanwhile. What is seen at the ports is given in *Saltpeter-MPS
+earlier asserted at once, and the edge that took a reset could take a part of
+each. The other domain, and the other copies, carry on meanwhile. What is seen at the ports is given in *Saltpeter-MPS
 interface*, section Resets.
 
 .. list-table::
@@ -478,8 +476,8 @@ interface*, section Resets.
        then ``OK``
 
 At power-up we assert both resets with both clocks running, hold each low
-for at least four rising edges of its clock (its outputs are known from the
-third), release them in any order, and then read ``ID`` from each copy until
+for at least three rising edges of its clock (its outputs are known from the
+second), release them in any order, and then read ``ID`` from each copy until
 it answers ``OK``. The
 tail memory is not reset, so firmware loads ``TAIL`` after power-up, and it
 survives a later core reset. A ring reset of one copy cuts the ring for all

@@ -558,25 +558,25 @@ Resets
 
 Both clocks run during either reset.
 
-Core reset (``rst_n`` low). The core takes the reset at the second rising
+Core reset (``rst_n`` low). The core takes the reset at the first rising
 edge of ``clk`` after ``rst_n`` falls. When ``rst_n`` falls within 5 ns of
-the first edge it may take it at the third instead, because the pin's path
-to the synchronizer is bounded at half a period (4.34 ns) and the first
-stage's clear and the second stage's setup come on top. That edge completes as without a reset: a ``TAIL`` access loaded
-into the memory's pins at that edge or before is done as requested, and a
-record offered on the port is held, or taken and replaced by the next one, as
-at any other edge. From the next edge on every register of the ``clk``
-domain that has a reset holds its reset value, the event queue and record
-queue are empty, and ``rpt_valid`` is low. Chips are ignored. The sample,
-profile and tail memories keep their contents, and the profiles are written
-before they are read. The ring node keeps forwarding frames and answers a
-frame for this node with ``NOT_READY``, or with ``DROPPED`` if its request
-had reached the core before the reset. A ``TAIL`` write answered
-``DROPPED`` may or may not have been written, but never in part and never at
-another entry, so firmware writes it again. Once ``rst_n`` rises the core
-leaves reset at the third rising edge of ``clk`` after it, or at the fourth
-when ``rst_n`` rises within 5 ns of the first. A chip at that edge is
-ignored, and chips from the next edge on are taken.
+that edge it may take it at the second instead, because the pin's path to
+the synchronizer is bounded at half a period (4.34 ns) and the first stage's
+clear and the second stage's setup come on top. That edge completes as
+without a reset: a ``TAIL`` access loaded into the memory's pins at that edge
+or before is done as requested, and a record offered on the port is held, or
+taken and replaced by the next one, as at any other edge. From the next edge
+on every register of the ``clk`` domain that has a reset holds its reset
+value, the event queue and record queue are empty, and ``rpt_valid`` is low.
+Chips are ignored. The sample, profile and tail memories keep their contents,
+and the profiles are written before they are read. The ring node keeps
+forwarding frames and answers a frame for this node with ``NOT_READY``, or
+with ``DROPPED`` if its request had reached the core before the reset. A
+``TAIL`` write answered ``DROPPED`` may or may not have been written, but
+never in part and never at another entry, so firmware writes it again. Once
+``rst_n`` rises the core leaves reset at the second rising edge of ``clk``
+after it, or at the third when ``rst_n`` rises within 5 ns of the first. A
+chip at that edge is ignored, and chips from the next edge on are taken.
 
 Every core reset, however short, sets a flag in the core domain that stays
 up until the ring domain has seen it, dropped any request to the core and
@@ -585,17 +585,17 @@ confirmed. Until then the core takes no request and the node answers
 reset core.
 
 Ring reset (``ring_rst_n`` low). The ring domain takes the reset at the
-second rising edge of ``ring_clk`` after ``ring_rst_n`` falls, or at the
-third when the pin falls within 21 ns of the first (its path is bounded at
-half a period, 20 ns). From the next edge the node and its side of the crossing are
-cleared, and ``ring_out_data`` and ``ring_out_frame`` are 0. A request that
-had already reached the core completes there, and its answer is dropped. The
-ring reset sets a flag in the ring domain that stays up until the core side
-of the crossing has seen it and is idle, and the node answers ``NOT_READY``
-until then. Once ``ring_rst_n`` rises the node leaves reset at the third
-rising edge of ``ring_clk`` after it, or at the fourth when the pin rises
-within 21 ns of the first, and a frame bit from the next edge on starts a
-frame.
+first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, or at the
+second when the pin falls within 21 ns of the first (its path is bounded at
+half a period, 20 ns). From the next edge the node and its side of the
+crossing are cleared, and ``ring_out_data`` and ``ring_out_frame`` are 0. A
+request that had already reached the core completes there, and its answer is
+dropped. The ring reset sets a flag in the ring domain that stays up until
+the core side of the crossing has seen it and is idle, and the node answers
+``NOT_READY`` until then. Once ``ring_rst_n`` rises the node leaves reset at
+the second rising edge of ``ring_clk`` after it, or at the third when the pin
+rises within 21 ns of the first, and a frame bit from the next edge on starts
+a frame.
 
 Test mode
 ~~~~~~~~~

@@ -178,36 +178,43 @@ read strobe of the previous cycle, registered in the wrapper, because the
 macro's output changes only on a read.
 
 Each reset input goes through ``mps_reset_sync``. The pin clears its first
-stage at once, so a reset of any length is caught. The second and third
-stages have no clear and form a two-flop synchronizer, and the third drives
-the domain's reset. The reset therefore changes only just after a rising edge
-of its clock, and the flop that drives it has sampled one that had a whole
-cycle to settle. It asserts at the second rising edge after the pin falls,
-and releases at the third rising edge after the pin rises, each one edge
-later when the pin changes within the bound of its path (half a period) and
-the first stage's delays before an edge. In ``shift`` the synchronizer is bypassed by
-``test_mode`` so that the tester controls the resets. Registers at the ports
-and on the macros' strobes take the synchronized reset synchronously. Their
-neighbour (the chip logic or the macro) is not in reset and must not see an
-edge in mid-cycle, nor a value taken partly before the reset and partly after
-it. Other control registers may use it asynchronously, and datapath registers
-have no reset.
+stage at once, so a reset of any length is caught. The second stage, which
+drives the domain's reset, has no clear and changes only at a rising edge of
+its clock. The reset asserts at the first rising edge after the pin falls and
+releases at the second rising edge after the pin rises, each one edge later
+when the pin changes within the bound of its path (half a period) and the
+first stage's delays before an edge. In ``shift`` the synchronizer is
+bypassed by ``test_mode`` so that the tester controls the resets. Registers
+at the ports and on the macros' strobes take the synchronized reset
+synchronously. Their neighbour (the chip logic or the macro) is not in reset
+and must not see an edge in mid-cycle, nor a value taken partly before the
+reset and partly after it. Other control registers may use it
+asynchronously, and datapath registers have no reset.
 
 Since the reset changes only just after an edge, the registers that it clears
 at once change after that edge too, and the edge completes as it would
 without a reset. At the next edge the ports' and strobes' registers take
 their reset values, because the reset reaches their inputs through a timed
-path from the third stage. A register with several bits therefore never
+path from the second stage. A register with several bits therefore never
 takes some bits from before the clears and some from after. Up to release
-1.5 the pin cleared the synchronizer's second stage too, so the reset, and
-every register that it clears, changed at any moment of the cycle. A tail
-write being loaded into the memory's pins could then be taken with an address
-made of both the firmware's and the cancel unit's bits, a record held on the
-report port could change, and a byte leaving the ring node could mix two
-values. A synchronizer whose second stage sampled the first and drove the
-reset itself would show the same faults, more rarely, whenever that stage went
-metastable. The project's reset race check (``tests/resetrace``) shows all
-three faults on either of those synchronizers and none on this one.
+1.5 the pin cleared the second stage too, so the reset, and every register
+that it clears, changed at any moment of the cycle. A tail write being loaded
+into the memory's pins could then be taken with an address made of both the
+firmware's and the cancel unit's bits, a record held on the report port
+could change, and a byte leaving the ring node could mix two values. The
+project's reset race check (``tests/resetrace``) shows all three on that
+synchronizer and none on this one.
+
+One exposure is left. The second stage samples a signal that falls at any
+moment, so it can go metastable, and it drives the reset tree itself. A flop
+that settles within its clock-to-output time does no harm, but one that stays
+between levels for some nanoseconds could clear some registers and not
+others before it settles high, and the report port could then offer a stale
+record for a cycle. The reset race check shows this with the flop left
+unknown for 2 ns. A third stage would close it, but the reset would then be
+released one edge later than the interface gives and the locked testbench
+requires, so it is not done. How often it could happen depends on the
+flop's metastability constants, which the kit does not give.
 
 Both clocks keep running during either reset. What each reset does on its own
 is described under `Resets of one domain`_.

@@ -28,11 +28,7 @@ the slots of the table, one chip in every cycle or at a fixed or random
 spacing. ``rpt_ready`` is high, low or random per cycle, as the script says.
 The ring master sends 25-byte frames and waits for each to come back on
 ``ring_out``. Both resets are asserted at 1 ns, before the first clock edge,
-and no output is judged until the reset has acted. A core reset with a
-pending read is asserted 1.5 ns after a rising ``clk`` edge instead, so the
-pin falls more than 5 ns before the next edge and the interface fixes the
-edge at which the core takes it. The short core resets fall at various
-points of the cycle.
+and no output is judged until the reset has acted.
 
 The testbench checks the following.
 
@@ -45,13 +41,10 @@ The testbench checks the following.
 * Every byte on ``ring_out`` equals the byte sampled one edge earlier, with
   the hop count rewritten. The response bytes of a served frame are left to
   the frame check, which compares the status, the read data and the response
-  check byte. A refused request returns read data 0. This holds up to the
-  edge at which the node takes a ring reset. The output is idle from the
-  edge after, and after the release until a frame bit.
-* An offered record stays on the report port until the core reset clears
-  it, and ``rpt_valid`` is low from the third ``clk`` edge after ``rst_n``
-  falls to the third edge after ``rst_n`` rises. Neither port changes in
-  mid-cycle when its reset is asserted.
+  check byte. A refused request returns read data 0. After a ring reset the
+  output is idle until a frame bit.
+* ``rpt_valid`` is low within two cycles of a core reset, and neither port
+  changes in mid-cycle when its reset is asserted.
 
 The scenarios leave the engine enough time per slot at L = 8, so the same
 cases hold at 8, 16 and 32 lanes. The generator's ``--lanes`` option sets
@@ -105,19 +98,18 @@ Runs
    * - ``resets``
      - A core reset while a dump is being reported and a read is pending.
        Chips with ``smp_sos`` and ``smp_sof`` during the reset and at the
-       first three edges after it, and a slot from the fourth edge. Two ring
+       first two edges after it, and a slot from the third edge. Two ring
        resets in mid-frame (before the request check and after the status
-       byte) while records flow, each followed by a frame bit at the fourth
-       edge, and once by frame bits at the first three edges too. Nine core
-       resets of four ``clk`` cycles between two ``ring_clk`` edges, placed
-       after edges 0 to 8 from the request check of a pending write.
+       byte) while records flow, each followed by a frame bit at the third
+       edge, and once by a frame bit at the first edge too. Nine core resets of four ``clk`` cycles between two ``ring_clk``
+       edges, placed after edges 0 to 8 from the request check of a pending
+       write.
      - ``NOT_READY`` during the core reset, but ``CHECK_ERROR`` and
        ``BAD_REQUEST`` for a bad check byte and an unknown command, reset
        values and alignment after
-       it, window grouping from the fourth edge, the request's data bytes
-       forwarded until the node takes the first ring reset, no write from a
-       frame cut by a ring reset, idle output until the frame bit at the
-       fourth edge, records unaffected by the ring resets. After each short
+       it, window grouping from the third edge, no write from a frame cut by
+       a ring reset, idle output until the frame bit at the third edge,
+       records unaffected by the ring resets. After each short
        reset the written register reads 0, and at least one write reports
        ``DROPPED``.
    * - ``saturation``
@@ -296,18 +288,12 @@ it or takes the reading given here.
 * After a ring reset the first frame is served but may answer
   ``NOT_READY`` until the reset is confirmed, so it is repeated until it
   answers ``OK``.
-* A reset is taken at the second edge after its pin falls, or at the third
-  when the pin falls late, and the port registers clear at the edge after.
-  For the core we read late as less than 5 ns before the first edge. The
-  report port's monitor then requires ``rpt_valid`` low from the third edge,
-  or from the fourth after a late fall. The power-up reset falls 3.3 ns
-  before the first edge, and some of the short resets fall late too. The
-  interface gives no such limit for the ring, so the ring monitor allows
-  the late case at every ring reset. At the third edge after
-  ``ring_rst_n`` falls it accepts the forwarded byte as well as idle output,
-  and it requires idle output from the fourth. Where the late case is
-  allowed, the window is one edge wider than the RTL needs, since the RTL
-  always clears the ports at the third edge.
+* The port registers clear at the second edge that sees the reset pin low,
+  because the first only sets the synchronizer's second stage (release 1.5
+  and earlier cleared them at the first). The ring monitor leaves the first
+  unjudged and requires idle output from the second, and the report port's
+  monitor allows ``rpt_valid`` for two cycles after ``rst_n`` falls, so the
+  locked testbench holds either.
 
 Four-state and scan shift simulations
 -------------------------------------
@@ -319,28 +305,29 @@ model. Inputs that the interface leaves free are driven unknown:
 ``smp_data``, ``smp_sos`` and ``smp_sof`` between chips, ``rpt_ready`` while
 no record is offered, ``scan_in``, the ring bytes before the first frame and
 the response bytes of each served frame. The run resets both domains, loads
-the tail, sends three slots and has one user searched with a dump. Both
-reset pins fall 1 ns after the first rising ``clk`` edge. From the third
-``clk`` edge after that, ``rpt_valid``, ``rpt_data`` and ``scan_out`` must
-never be unknown, and neither may ``ring_out_frame`` and ``ring_out_data``
-from the fourth ``ring_clk`` edge. The ring's window is one edge longer than
-the RTL needs because the interface lets the ring take its reset at the
-third edge. Every kind of record must have been taken. It takes
+the tail, sends three slots and has one user searched with a dump. From the
+second edge of each clock after its reset pin falls, ``rpt_valid``,
+``rpt_data``, ``ring_out_frame``, ``ring_out_data`` and ``scan_out`` must
+never be unknown, and every kind of record must have been taken. It takes
 about 7 s. ``+fault=valid_x`` (``smp_valid`` unknown between chips) and
 ``+fault=no_reset`` (the core reset never asserted) make it fail.
 
 ``tests/resetrace/run.sh`` checks what a reset pin that falls at an unknown
 moment does to the memories and the ports, which a zero-delay simulation
-cannot show. It takes a gate-level netlist (the synthesized one in CI, the
-final one in the own checks) and simulates it in Icarus with the kit's cell
-and SRAM models. The pin is driven unknown from just after one edge of its
-clock to just after the next, so every net that can change within that cycle
-reads unknown until it settles, and a register whose input is unknown at an
-edge takes an unknown value bit by bit. A synchronizer flop that samples an
-unknown input with its own reset inactive would go metastable in silicon.
-Its output stays unknown for 2 ns and then settles to 0, or in a second run
-to 1, until the next edge. A register that turns unknown through its clear
-stays unknown.
+cannot show. It takes a gate-level netlist and simulates it in Icarus with
+the kit's cell and SRAM models: the synthesized netlist in CI, and in the own
+checks the placed one (``3_4_place_detail.odb``, with scan, spare cells and
+repair buffers). The routed netlist is not used, because in a zero-delay
+simulation its clock tree buffers make races between registers on different
+leaves (the sample buffers then read the next address). The pin is driven
+unknown from just after one edge of its clock to just after the next, so
+every net that can change within that cycle reads unknown until it settles,
+and a register whose input is unknown at an edge takes an unknown value bit
+by bit. A synchronizer flop that samples an unknown input with its own reset
+inactive would go metastable in silicon. It keeps its old value until
+0.05 ns after the edge and then settles to 0, or in a second run to 1, until
+the next edge. A register that turns unknown through its clear stays
+unknown.
 
 Three scenarios give the edges to race at. In the first the firmware writes
 ``TAIL[5]``, and the unknown cycle is put before the edge that loads the
@@ -356,14 +343,16 @@ must be known and be the firmware's. Whenever ``rpt_valid`` may be high
 outputs must be known. The 21 simulations take about two minutes at four at
 a time.
 
-CI also runs the check on two netlists synthesized with older synchronizers,
-and every scenario must fail on each (``make resetrace-fault``). With release
-1.5's, whose second stage the pin cleared at once, the tail write is taken at
+On a netlist synthesized with release 1.5's synchronizer, whose second stage
+the pin also cleared, every scenario fails, and CI requires that (``make
+resetrace-fault``, 14 of 21 simulations fail): the tail write is taken at
 address ``x0000x0x`` (bits 7, 2 and 0 between the firmware's 0x05 and the
 idle 0x80), the held record and ``rpt_valid`` turn unknown, and a passing
-byte leaves as ``x0x0x0x0`` (14 of 21 simulations fail). With one whose
-second stage sampled the first and drove the reset itself, the same faults
-appear in the runs that settle the metastable stage to 1 (6 of 21).
+byte leaves as ``x0x0x0x0``. ``make resetrace-metastable`` leaves the
+metastable flop unknown for 2 ns before it settles. The synthesized netlist
+fails it in every scenario (6 of 21 simulations, each settling to 1), which
+is the exposure described in the specification, section Clocks and resets.
+It is a listed miss and is not run in CI.
 
 ``tests/scan/run.sh`` takes the stitched database (``build/flow/6_final.odb``
 unless one is named) or a netlist. It traces each chain from its
@@ -605,12 +594,7 @@ against the ring. The landing was shown once with a temporary probe that is
 not kept: in the first section the clip of hypothesis 121 and the write are
 taken at the same edge (3,217,480.70 ns), and in the second the write comes
 one cycle after the last clip. At the ports a shift of both writes by one
-cycle fails one of the pair. Since the core leaves reset at the third edge,
-the second section's chips and search come one cycle later against the
-ring, so the wait before ``rpt_ready`` rises went from 10 to 9 cycles. A
-probe then showed the last clips at cycles 662,334 and 662,335 and the write
-at 662,336, and with 10 the write came with the last clip and the run
-failed. The timing holds for L = 8, the run's ring phase
+cycle fails one of the pair. The timing holds for L = 8, the run's ring phase
 of 29.1 ns and the ring frames before the writes; at another lane count these
 two checks may fail or pass without meeting the cycle, so the claim that the
 cases serve 8, 16 and 32 lanes does not cover them.

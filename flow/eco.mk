@@ -3,8 +3,9 @@
 # A change that comes after a release is written as patches in ECO_PATCH_DIR (eco/ by default).
 # make eco-src applies them to a copy of the sources under build/eco/src; the patched synthesis,
 # the netlist difference with its proofs, the edit and the route then work on the released
-# database in $(B). eco/ holds release 1.5's change (STATUS.CLIPPED, metal-only); release 1.3's
-# own patches are in the tag v1.3.
+# database in $(B). eco/ holds the bench's STATUS.CLIPPED cases (model.patch and cases.patch),
+# which the locked cases lack; the register itself is in main's RTL from release 1.6. Release 1.5's
+# metal-only change and release 1.3's patches are in the tags v1.5 and v1.3.
 
 ECO_DIR := $(abspath build/eco)
 ECO_SRC := $(ECO_DIR)/src

@@ -314,9 +314,9 @@ def configure(case, users, offsets, codes, seg_offset=0, threshold=0, warm_chips
     return warm
 
 
-def finish(case, overrun=False, clipped=False):
+def finish(case, overrun=False):
     case.op(WAIT_SECTION)
-    case.read(m.STATUS, (1 if overrun else 0) | (4 if clipped else 0), mask=0x7)
+    case.read(m.STATUS, 1 if overrun else 0, mask=0x3)
 
 
 # Runs
@@ -467,7 +467,7 @@ def case_resets(lanes):
     case.op(CORE_RESET, a=m.THRESHOLD, b=4, c=3, status=NOT_READY)
     case.ring_frames += 2
 
-    # After the reset: registers at reset values, chips from the fourth edge taken
+    # After the reset: registers at reset values, chips from the third edge taken
     case.new_section()
     first = case.slot(600, sof=True, gap=1500)
     case.read(m.CTRL, 0, retry=True)
@@ -475,7 +475,7 @@ def case_resets(lanes):
                            (m.code_num_addr(0), 0), (m.user_offset_addr(1), 0)]:
         case.read(address, value)
     # USER_OFFSET is 0 after the reset, so every user restarts on the smp_sof
-    # chip at the fourth edge and is aligned if that chip was taken
+    # chip at the third edge and is aligned if that chip was taken
     for user in range(4):
         case.read(m.user_status_addr(user), 1)
     case.at(first, 599)
@@ -490,7 +490,7 @@ def case_resets(lanes):
     case.write(m.THRESHOLD, 1500)
     case.write(m.CTRL, 0x13)
     case.write(m.SEG_OFFSET, 20)
-    # The first window has the reset's four slots. Had a chip at the third
+    # The first window has the reset's four slots. Had a chip at the second
     # edge after the reset started a slot, the later windows would be shifted.
     for _ in range(2):
         case.slot(600, gap=1500)
@@ -498,10 +498,9 @@ def case_resets(lanes):
     case.slot(600, gap=int(1.3 * correlate))
     window = case.slot(600, gap=correlate + search + 6000)
     case.wait_records(4 + 60)
-    # Ring reset before the check byte: bytes forwarded until the node takes
-    # the reset, no write, idle until the next frame bit, and frame bits at the
-    # first three edges after the release ignored
-    case.op(RING_RESET, a=m.THRESHOLD, b=5, c=3, d=0x3C5A0777, e=1500, status=1)
+    # Ring reset before the check byte: no write, idle until the next frame
+    # bit, and a frame bit at the first edge after the release is ignored
+    case.op(RING_RESET, a=m.THRESHOLD, b=5, c=3, d=0x00000777, e=1500, status=1)
     # Ring reset after the response started: the write has been done
     case.op(RING_RESET, a=m.code_num_addr(3), b=21, c=2, d=0x00ABCDEF, e=0xABCDEF)
     case.ring_frames += 4
@@ -522,14 +521,12 @@ def case_saturation(lanes):
     """Thirty-three full-scale slots in one window: the profile saturates at 2^24 - 1.
 
     After a core reset, a second clipped window with the dump is followed by
-    a search with no segment. STATUS.CLIPPED is read before the first clip,
-    after each clipped search and after the core reset.
+    a search with no segment.
     """
     case = Case("saturation", lanes, seed=505)
     offsets = [0, 123, 0, 0]
     codes = [0, 0x0C0FFE, 0, 0]
     configure(case, [1], offsets, codes, seg_offset=16, threshold=0, warm_chips=600, nc_slots=33)
-    case.read(m.STATUS, 0, mask=0x7)
 
     def full_scale(captures):
         # Matched chips at full scale; -1 is sent as -128 so that the clamp matters
@@ -548,29 +545,7 @@ def case_saturation(lanes):
         case.slot_signals[index] = full_scale
     case.slot_rows[-1]["gap"] += 9 * 264 + 2000
     case.at(index, 419)
-
-    # Pass 0 clips hypotheses 120 and 121 in consecutive cycles. The wait puts
-    # the core's take of this clearing write in the cycle of 121, where the set
-    # must win. The second section's write, one cycle after its last clip,
-    # shows that this one is not early. Both timings hold only for L = 8, the
-    # run's ring phase of 29.1 ns and the ring frames before them, and keep the
-    # ring node's request at least 3 ns from a clk edge.
-    case.wait_records(33)
-    case.wait_cycles(91)
-    case.write(m.STATUS, 4)
-    finish(case, clipped=True)
-
-    # Writes of 0 to bit 2, a read with bit 2 set in its data bytes and a
-    # write of bit 2 to another register
-    case.write(m.STATUS, 1)
-    case.read(m.STATUS, 4, mask=0x7)
-    case.write(m.STATUS, 0xFFFFFFFB)
-    case.read(m.STATUS, 4, mask=0x7)
-    case.op(RAW_FRAME, a=m.STATUS, b=0x01, c=0, d=0x00000004, status=OK)
-    case.ring_frames += 1
-    case.read(m.STATUS, 4, mask=0x7)
-    case.write(m.THRESHOLD, 4)
-    case.read(m.STATUS, 4, mask=0x7)
+    finish(case)
 
     # Second section, after a core reset: the count against the search after it
     case.op(CORE_RESET, a=m.THRESHOLD, b=4, c=3, status=NOT_READY)
@@ -588,7 +563,6 @@ def case_saturation(lanes):
     # Tail entry 129 at 0 leaves hypothesis 121 at 2^24 - 1 after pass 1, so
     # a count taken in every pass would give 3.
     case.write(m.TAIL_BASE + 129, 0)
-    case.read(m.STATUS, 0, mask=0x7)
     case.slot(400)
     case.slot(400, sof=True)
     case.slot(400)
@@ -614,16 +588,7 @@ def case_saturation(lanes):
     case.slot_rows[-1]["gap"] = 0
     empty = case.slot(400, accept=False)
     case.at(empty, 300)
-
-    # The wait before rpt_ready rises sets the search's phase against the ring
-    # clock, so that the clearing write below lands in the cycle after the last
-    # clip. Pass 1 finds 2^24 - 1 at hypothesis 121 again, which must not set
-    # CLIPPED.
-    case.wait_cycles(9)
     case.ready(READY_HIGH)
-    case.wait_records(33 + 256)
-    case.wait_cycles(77)
-    case.write(m.STATUS, 4)
 
     # Paths 3 to 7 fill the port and the queue, so the clipped search end waits
     case.wait_records(33 + 256 + 3)
@@ -756,7 +721,7 @@ def case_r2_stall(lanes):
     case.notes.append("one path in slot %d, the event queue full at slot %d" % (one_path, full))
     finish(case, overrun=True)
     case.write(m.STATUS, 1)
-    case.read(m.STATUS, 0, mask=0x7)
+    case.read(m.STATUS, 0, mask=0x3)
     return case
 
 

@@ -1,11 +1,12 @@
-// Reset synchronizer: asserts and releases at a clock edge
+// Reset synchronizer: asserts at a clock edge, releases at the second clock edge
 //
-// The pin clears the first stage at once, so a reset of any length is caught. The second and third
-// stages have no clear: they form a two-flop synchronizer, and the third drives the domain's reset,
-// which therefore falls and rises only just after a clock edge, after the second stage has had a
-// whole cycle to settle. Every register of the domain sees the reset change at one edge, and a
-// register with a synchronous reset (the ports, the memories' strobes) takes it at the next edge
-// with its inputs still those of the cycle before the clears.
+// The first stage is cleared by the pin at once, so a reset of any length is caught. The second
+// stage, which drives the domain's reset, has no clear of its own: it falls and rises only at a
+// clock edge. Every register of the domain therefore sees the reset change at the same edge, and
+// a register whose reset is synchronous (the ports, the memories' strobes) takes it at the next
+// edge with its inputs still those of the cycle before the clears. With the reset launched by the
+// pin itself, registers cleared at once fed those inputs in mid-cycle, and a register with several
+// bits could take some bits from before the clear and some from after.
 
 module mps_reset_sync (
   input  logic clk,
@@ -16,7 +17,6 @@ module mps_reset_sync (
 
   logic first_stage;
   logic second_stage;
-  logic third_stage;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -28,10 +28,9 @@ module mps_reset_sync (
 
   always_ff @(posedge clk) begin
     second_stage <= first_stage;
-    third_stage <= second_stage;
   end
 
   // Scan shift takes the reset straight from the pin, so the tester controls it
-  assign rst_n_out = test_mode ? rst_n_in : third_stage;
+  assign rst_n_out = test_mode ? rst_n_in : second_stage;
 
 endmodule

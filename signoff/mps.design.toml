@@ -35,13 +35,13 @@ reason = "the flow swaps in scan flops and stitches the nine chains after synthe
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset pin clears only the first stage of u_core_reset, at once; its second and third stages, a two-flop synchronizer, assert the core reset two clk edges later and release it on the third edge"
+reason = "the core reset pin clears only the first stage of u_core_reset, at once, and the second stage, which has no clear, asserts the core reset at the next clk edge and releases it on the second"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "the ring reset pin clears only the first stage of u_ring_reset, at once; its second and third stages, a two-flop synchronizer, assert the ring reset two ring_clk edges later and release it on the third edge"
+reason = "the ring reset pin clears only the first stage of u_ring_reset, at once, and the second stage, which has no clear, asserts the ring reset at the next ring_clk edge and releases it on the second"
 
 # Ring crossing
 

@@ -12,9 +12,6 @@ module mps_tb;
   localparam int LogSize = 4096;
   localparam int QuietCycles = 4000;
 
-  // An rst_n that falls less than this before a clk edge may miss it
-  localparam real LateFallNs = 5.0;
-
   localparam logic [7:0] StatusOk = 8'h00;
   localparam logic [7:0] StatusNotReady = 8'h02;
   localparam logic [7:0] StatusDropped = 8'h05;
@@ -70,13 +67,6 @@ module mps_tb;
   end
 
   always @(posedge clk) last_clk_rise = $realtime;
-
-  function automatic realtime next_clk_rise();
-    realtime rise;
-    rise = (last_clk_rise > 0) ? last_clk_rise + clk_period : clk_period / 2.0;
-    while (rise <= $realtime) rise = rise + clk_period;
-    return rise;
-  endfunction
 
   // Ports
   logic rst_n = 1'b1;
@@ -162,8 +152,7 @@ module mps_tb;
   // Resets and sections
   bit judge_core = 1'b0;
   bit core_reset_on = 1'b0;
-  longint port_clear_first = 0;
-  longint port_clear_last = 0;
+  longint reset_assert_cycle = 0;
   longint release_cycle = 0;
   int section_now = 0;
   int dropped_seen = 0;
@@ -189,9 +178,9 @@ module mps_tb;
       first = int'(section_table[section][31:16]);
       count = int'(section_table[section][15:0]);
 
-      // After a core reset: chips in reset and at the first three edges are ignored
+      // After a core reset: chips in reset and at the first two edges are ignored
       if (section > 0) begin
-        while (!(section_now == section && cycle >= release_cycle + 3)) begin
+        while (!(section_now == section && cycle >= release_cycle + 2)) begin
           @(negedge clk);
           if (count > 0 && (!rst_n || section_now == section)) begin
             smp_valid = 1'b1;
@@ -312,16 +301,8 @@ module mps_tb;
     record_index++;
   endfunction
 
-  // The port clears at the third edge after rst_n falls, or at the fourth
-  // after a late fall, and stays clear up to the third edge after the release
-  function automatic bit report_port_clear(input longint first_cycle);
-    return cycle >= first_cycle && (core_reset_on || cycle <= release_cycle + 3);
-  endfunction
-
   always @(negedge clk) begin
     bit ready;
-    bit clear;
-    bit may_clear;
     if (loaded && record_section != section_now) begin
       record_section = section_now;
       record_index = section_first_record(section_now);
@@ -337,16 +318,12 @@ module mps_tb;
     rpt_ready = ready;
     if (rpt_valid === 1'b1) last_valid_cycle = cycle;
     if (judge_core) begin
-      clear = report_port_clear(port_clear_last);
-      may_clear = report_port_clear(port_clear_first);
       if (rpt_valid !== 1'b0 && rpt_valid !== 1'b1) fail("rpt_valid unknown");
-      if (clear && rpt_valid === 1'b1) fail("rpt_valid high while the report port is in reset");
-
-      // rpt_ready is low from the fall of rst_n, so an offered record stays until the port clears
-      if (offered && !(may_clear && rpt_valid === 1'b0) && (rpt_valid !== 1'b1 || rpt_data !== offered_data))
+      if (!rst_n && cycle > reset_assert_cycle + 2 && rpt_valid === 1'b1) fail("rpt_valid high during core reset");
+      if (offered && rst_n && !core_reset_on && (rpt_valid !== 1'b1 || rpt_data !== offered_data))
         fail($sformatf("offered record %s changed before it was taken", describe(offered_data)));
       offered = 1'b0;
-      if (rpt_valid === 1'b1 && !clear) begin
+      if (rpt_valid === 1'b1 && rst_n && !core_reset_on) begin
         if (ready) take(rpt_data);
         else begin
           offered = 1'b1;
@@ -372,22 +349,10 @@ module mps_tb;
     ring_edges++;
   end
 
-  // ring_rst_n as sampled at a ring edge, taken as high before the first
-  function automatic bit ring_pin_low(input int edge_index);
-    if (edge_index < 0) return 1'b0;
-    return !ring_reset_log[edge_index % LogSize];
-  endfunction
-
-  // The node takes the reset at the second edge that samples the pin low and
-  // leaves it at the third that samples it high. A byte sampled in reset, or
-  // at the edge that takes it, is lost.
   function automatic bit node_in_reset(input int edge_index);
-    return ring_pin_low(edge_index - 1) || ring_pin_low(edge_index - 2) || ring_pin_low(edge_index - 3);
-  endfunction
-
-  // The port registers clear at the edge after the take
-  function automatic bit ring_port_clear(input int edge_index);
-    return ring_pin_low(edge_index - 2) || ring_pin_low(edge_index - 3);
+    if (edge_index < 2) return 1'b1;
+    return !ring_reset_log[edge_index % LogSize] || !ring_reset_log[(edge_index - 1) % LogSize]
+           || !ring_reset_log[(edge_index - 2) % LogSize];
   endfunction
 
   // Each output byte is checked against the input byte of the edge before: the
@@ -397,19 +362,15 @@ module mps_tb;
     int edge_index;
     logic [8:0] input_byte;
     logic [8:0] expect_byte;
-    logic [8:0] late_byte;
-    bit late;
+    bit check;
     if (ring_edges > 0) begin
       edge_index = ring_edges - 1;
       ring_out_log[edge_index % LogSize] = {ring_out_frame, ring_out_data};
       if (edge_index >= 3) begin
         input_byte = ring_in_log[(edge_index - 1) % LogSize];
+        check = 1'b1;
         expect_byte = 9'h000;
-
-        // The node may also take a reset one edge later, so at the edge where
-        // the port would first clear it may still forward as usual
-        late = ring_pin_low(edge_index - 2) && !ring_pin_low(edge_index - 3);
-        if (node_in_reset(edge_index - 1) && !late) begin
+        if (node_in_reset(edge_index - 1)) begin
           monitor_idle = 1'b1;
           monitor_position = -1;
         end else if (input_byte[8]) begin
@@ -426,14 +387,12 @@ module mps_tb;
           monitor_position = -1;
           expect_byte = monitor_idle ? 9'h000 : input_byte;
         end
-        late_byte = expect_byte;
-        if (ring_port_clear(edge_index)) begin
+        if (!ring_reset_log[edge_index % LogSize]) begin
           expect_byte = 9'h000;
-          monitor_idle = 1'b1;
-          monitor_position = -1;
+          // The first edge in reset clears the port registers; judged from the next one
+          check = ring_reset_log[(edge_index - 1) % LogSize] == 1'b0;
         end
-        if (judge_ring && {ring_out_frame, ring_out_data} !== expect_byte
-            && !(late && {ring_out_frame, ring_out_data} === late_byte))
+        if (judge_ring && check && {ring_out_frame, ring_out_data} !== expect_byte)
           fail($sformatf("ring_out %0d:%02h at ring edge %0d, expected %0d:%02h", ring_out_frame, ring_out_data,
                          edge_index, expect_byte[8], expect_byte[7:0]));
       end
@@ -625,9 +584,9 @@ module mps_tb;
 
   // Ring reset after byte `count`, held for `hold` ring cycles while the
   // upstream node goes on with the frame; the next frame bit comes at the
-  // fourth edge after the release. With early_frame, the bytes at the first
-  // three edges carry frame bits, which the node must ignore until it has left
-  // reset at the third edge.
+  // third edge after the release. With early_frame, the bytes at the first
+  // two edges carry frame bits, which the node must ignore until it has left
+  // reset at the second edge.
   task automatic ring_reset_cut(input logic [15:0] address, input logic [31:0] data, input int count,
                                 input int hold, input logic [31:0] want, input bit early_frame);
     frame_t request;
@@ -649,34 +608,24 @@ module mps_tb;
       next++;
     end
     ring_rst_n = 1'b1;
-    for (int i = 0; i < 2; i++) begin
-      ring_put(early_frame, early_frame ? 8'h00 : (next < 25 ? request[next] : 8'h00));
-      next++;
-    end
-    // Served from the fourth edge; NOT_READY until the reset is confirmed across the crossing
+    ring_put(early_frame, early_frame ? 8'h00 : (next < 25 ? request[next] : 8'h00));
+    // Served from the third edge; NOT_READY until the reset is confirmed across the crossing
     check_read(address, want, 32'hFFFF_FFFF, StatusOk, 1'b1);
   endtask
 
-  // The core takes the reset at the second edge, or at the third after a late
-  // fall, and the port registers clear at the edge after. They never change
-  // in mid-cycle.
+  // The port registers take the reset at the next edge, never in mid-cycle
   task automatic assert_core_reset();
     logic [48:0] held;
-    realtime margin;
     held = {rpt_valid, rpt_data};
-    margin = next_clk_rise() - $realtime;
     core_reset_on = 1'b1;
     rst_n = 1'b0;
-    port_clear_first = cycle + 3;
-    port_clear_last = cycle + (margin < LateFallNs ? 4 : 3);
+    reset_assert_cycle = cycle;
     #0.5;
     if ({rpt_valid, rpt_data} !== held) fail("report port changed in mid-cycle at a core reset");
   endtask
 
-  // Early in the cycle, so that the interface fixes the edge that takes the reset
   task automatic start_core_reset();
-    @(posedge clk);
-    #1.5;
+    @(negedge clk);
     assert_core_reset();
   endtask
 
@@ -733,7 +682,8 @@ module mps_tb;
         wait (frame_first_edge >= 0);
         wait (ring_edges == frame_first_edge + 8 + edge_after + 1);
         now = $realtime;
-        next_rise = next_clk_rise();
+        next_rise = last_clk_rise + clk_period;
+        while (next_rise <= now) next_rise = next_rise + clk_period;
         assert_at = now + 0.5;
         if (next_rise - assert_at < 1.5 || assert_at - (next_rise - clk_period) < 1.5) assert_at = next_rise + 1.5;
         #(assert_at - now);
@@ -821,14 +771,14 @@ module mps_tb;
     // An edge on the reset pins is given so that no reset depends on a
     // simulator's treatment of a level that is low from time zero.
     #1;
+    rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    assert_core_reset();
-    while (cycle < port_clear_last) @(negedge clk);
+    reset_assert_cycle = cycle;
+    repeat (4) @(negedge clk);
     judge_core = 1'b1;
     repeat (12) @(negedge clk);
     rst_n = 1'b1;
     release_cycle = cycle;
-    core_reset_on = 1'b0;
     repeat (3) @(negedge ring_clk);
     judge_ring = 1'b1;
     @(negedge ring_clk);

@@ -93,10 +93,8 @@ module mps_fourstate_tb;
   endfunction
 
   // Output checks
-  // The core's outputs are judged from the third clk edge after rst_n falls,
-  // and the ring's from the fourth ring_clk edge after ring_rst_n falls,
-  // since the ring may take its reset one edge late. Then they are judged at
-  // every change and every falling edge.
+  // Each domain's outputs are judged from its second clock edge after its
+  // reset pin falls, then at every change and every falling edge.
   bit judge_core = 1'b0;
   bit judge_ring = 1'b0;
 
@@ -250,26 +248,19 @@ module mps_fourstate_tb;
     void'($urandom(seed));
     if (!$value$plusargs("fault=%s", fault)) fault = "none";
 
-    // Both resets, with both clocks running. rst_n falls early in a cycle, so
-    // the core must take it at the second edge.
-    @(posedge clk);
+    // Both resets, with both clocks running
     #1;
     if (fault != "no_reset") rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    fork
-      begin
-        repeat (3) @(posedge clk);
-        #1;
-        judge_core = 1'b1;
-        check_core("after the core reset");
-      end
-      begin
-        repeat (4) @(posedge ring_clk);
-        #1;
-        judge_ring = 1'b1;
-        check_ring("after the ring reset");
-      end
-    join
+    repeat (2) @(posedge clk);
+    #1;
+    judge_core = 1'b1;
+    check_core("after the core reset");
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #1;
+    judge_ring = 1'b1;
+    check_ring("after the ring reset");
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     @(negedge ring_clk);

@@ -7,9 +7,10 @@
 // record must not change, and the ring outputs must be known.
 //
 // A flip-flop of a reset synchronizer that samples an unknown input with its own reset inactive would
-// go metastable in silicon. Its output is left unknown for +meta_ns after the edge (2 ns by default)
-// and then settled to +resolve (0 or 1) until the next edge. A register that turns unknown through its
-// clear stays unknown.
+// go metastable in silicon. By default it keeps its old value until 0.05 ns after the edge and then
+// settles to +resolve (0 or 1) until the next edge, as a flop that settles within its clock-to-output
+// time. With +meta_ns=T its output is unknown for T ns after the edge before it settles. A register
+// that turns unknown through its clear stays unknown.
 //
 // Scenarios (+scenario=tail, report or ring): a firmware write to TAIL[5]; a window whose profile
 // records leave while rpt_ready is low one cycle in three, so that records are both held and taken
@@ -89,7 +90,7 @@ module mps_resetrace_tb;
   int ring_edges = 0;
   int race_edge = 0;
   int resolve = 0;
-  real meta_ns = 2.0;
+  real meta_ns = 0.0;
   string scenario = "tail";
   bit judge = 1'b0;
   int write_edge = -1;
@@ -266,7 +267,7 @@ module mps_resetrace_tb;
   // The race
   // The pin is unknown from just after edge race_edge - 1 to just after edge race_edge, then low. A
   // synchronizer flop about to sample an unknown input with its reset inactive is marked just before
-  // the edge, and settled meta_ns after it.
+  // the edge and settled after it.
   initial begin : race
     bit ring;
     bit marked;
@@ -274,7 +275,7 @@ module mps_resetrace_tb;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "tail";
     if (!$value$plusargs("race_edge=%d", race_edge)) race_edge = 0;
     if (!$value$plusargs("resolve=%d", resolve)) resolve = 0;
-    if (!$value$plusargs("meta_ns=%f", meta_ns)) meta_ns = 2.0;
+    if (!$value$plusargs("meta_ns=%f", meta_ns)) meta_ns = 0.0;
     ring = scenario == "ring";
     period = ring ? RingPeriod : ClkPeriod;
     if (race_edge > 0) begin
@@ -285,14 +286,18 @@ module mps_resetrace_tb;
       else rst_n = 1'bx;
       #(period - 0.3);
       marked = ring ? synchronizer_sampling_unknown_ring() : synchronizer_sampling_unknown_core();
+      if (marked && meta_ns == 0.0) begin
+        if (ring) hold_ring();
+        else hold_core();
+      end
       if (ring) wait (ring_edges == race_edge);
       else wait (edges == race_edge);
-      #(meta_ns);
+      #((meta_ns == 0.0) ? 0.05 : meta_ns);
       if (marked) begin
         if (ring) settle_ring(resolve[0]);
         else settle_core(resolve[0]);
         $display("resetrace: a synchronizer flop took an unknown input at edge %0d, settled to %0d after %.2f ns",
-                 race_edge, resolve, meta_ns);
+                 race_edge, resolve, (meta_ns == 0.0) ? 0.05 : meta_ns);
       end
       if (ring) ring_rst_n = 1'b0;
       else rst_n = 1'b0;

@@ -1,5 +1,5 @@
 """Writes resetrace_names.svh for mps_resetrace_tb: probes on a gate-level netlist's tail memory, and
-tasks that mark, settle and release the flops of the two reset synchronizers."""
+tasks that mark, hold, settle and release the flops of the two reset synchronizers."""
 import re
 import sys
 
@@ -23,6 +23,10 @@ def domain_code(domain, flops):
     for index, flop in enumerate(flops):
         lines.append(f"  if (marked_{domain}[{index}] && value) force {ref(flop)}.int_fwire_IQ = 1'b1;")
         lines.append(f"  if (marked_{domain}[{index}] && !value) force {ref(flop)}.int_fwire_IQ = 1'b0;")
+    lines += ["endtask", f"task hold_{domain};"]
+    for index, flop in enumerate(flops):
+        lines.append(f"  if (marked_{domain}[{index}] && {ref(flop)}.int_fwire_IQ === 1'b1) force {ref(flop)}.int_fwire_IQ = 1'b1;")
+        lines.append(f"  if (marked_{domain}[{index}] && {ref(flop)}.int_fwire_IQ === 1'b0) force {ref(flop)}.int_fwire_IQ = 1'b0;")
     lines += ["endtask", f"task release_{domain};"]
     for index, flop in enumerate(flops):
         lines.append(f"  if (marked_{domain}[{index}]) release {ref(flop)}.int_fwire_IQ;")

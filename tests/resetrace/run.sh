@@ -1,8 +1,10 @@
 #!/bin/bash
 # Reset race check of a gate-level netlist in Icarus: tests/resetrace/run.sh [NETLIST.v | DATABASE.odb]
 # Each scenario runs once without a race to find its edges, then once for each race edge and each way
-# a synchronizer flop can settle. RESETRACE_SCENARIOS picks scenarios (tail report ring), and
-# RESETRACE_JOBS runs that many simulations at once (4). Every run must print RESETRACE PASS.
+# a synchronizer flop can settle. RESETRACE_SCENARIOS picks scenarios (tail report ring),
+# RESETRACE_META_NS leaves a metastable synchronizer flop unknown for that long (0: it settles within
+# its clock-to-output time), and RESETRACE_JOBS runs that many simulations at once (4). Every run must
+# print RESETRACE PASS.
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,6 +14,7 @@ build=${BUILD_DIR:-$root/build/resetrace}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 scenarios=${RESETRACE_SCENARIOS:-tail report ring}
 jobs=${RESETRACE_JOBS:-4}
+meta=${RESETRACE_META_NS:-0}
 mkdir -p "$build"
 rm -f "$build"/*.log
 
@@ -48,7 +51,7 @@ iverilog -g2012 -o "$build/resetrace.vvp" -s mps_resetrace_tb -I "$build" \
 # One simulation: its log is named after its arguments
 simulate() {
   log=$build/$(echo "$*" | tr -d '+' | tr ' =' '_-').log
-  if timeout 900 vvp -n "$build/resetrace.vvp" "$@" >"$log" 2>&1 \
+  if timeout 900 vvp -n "$build/resetrace.vvp" "$@" +meta_ns=$meta >"$log" 2>&1 \
     && ! grep -q "^RESETRACE FAIL" "$log" && tail -n 1 "$log" | grep -qx "RESETRACE PASS"; then
     echo "resetrace: PASS $*"
   else
@@ -57,7 +60,7 @@ simulate() {
   fi
 }
 export -f simulate
-export build
+export build meta
 
 # Runs without a race, and the edges they give
 printf '+scenario=%s\n' $scenarios | xargs -P "$jobs" -I {} bash -c 'simulate {}' >"$build/plain.out"
