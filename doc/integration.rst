@@ -13,13 +13,13 @@ specified in *Saltpeter-MPS interface*, and the design with its budgets in
 Views
 -----
 
-The views of release 1.5 come from run 30, one ``make signoff`` in a clean
-clone of commit ``72f64a7`` that rebuilt release 1.4 and then built the
-metal-only ECO on it (``SIGNOFF PASS`` for both). They are in
-``build/eco/flow/views``; release 1.4's, which run 30 rebuilt byte for byte
-as run 26 made them, are in ``build/flow/views``. Every table in these notes
-is written from 1.5's views, the final clock report and the scan chain
-listing by ``flow/integration_tables.py`` (``make eco-integration-tables``).
+The views of release 1.6 come from run 36, one ``make signoff`` in a clean
+clone of commit ``372d6f1`` (``SIGNOFF PASS``), and are in
+``build/flow/views``. Every table in these notes is written from them, the
+final clock report and the scan chain listing by
+``flow/integration_tables.py`` (``make integration-tables``). Release 1.5's
+views are rebuilt from the tag ``v1.5`` with ``make signoff`` and then lie in
+``build/eco/flow/views``.
 The script fails when it cannot read a figure, and also when a figure breaks
 its budget (see `Findings`_). Release 1.3's views are rebuilt from the tag
 ``v1.3``.
@@ -62,6 +62,30 @@ an ideal edge at the pin. The models carry no OCV derate and no clock
 uncertainty. Setup and hold are single values, and each clock-to-output delay
 is a table over the load on the pin. The clock pins carry the tree's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new all-layer layout. Its function is release 1.5's, with
+``STATUS.CLIPPED`` now in the RTL, and each reset is taken at a clock edge
+(see `Resets`_). What changes for integration:
+
+* Every cell was placed and routed again, so the masks, the netlist, the
+  SPEF and the timing models are new, and no spare cell is used. The
+  outline, the 161 pins, their shapes and their order are 1.5's:
+  ``flow/compare_lef.py`` finds no difference between 1.6's abstract and
+  the abstract of a ``v1.5`` build's power grid stage, after which no stage
+  moves a pin. The supply straps are the same in number and layer.
+* The port figures moved within their budgets: ``rpt_ready`` setup at the
+  slow corner is 0.191 ns against at most 2.246 ns (0.607 ns in 1.5), the
+  smallest margin of any port, and the mean clock arrival at the registers
+  of ``clk`` at the slow corner is 2.274 ns (2.239 ns in 1.5).
+* A reset pin that changes near an edge no longer gives a register at a port
+  or on a memory's pins a value taken partly before and partly after the
+  reset. A ``TAIL`` write answered ``DROPPED`` holds its old or new value.
+* The scan chains were stitched again by location: chain 7 holds 533 flops,
+  chains 0 to 6 532 and chain 8 156. Scan patterns for 1.6 must come from
+  1.6's netlist and chain listing (``build/flow/scan_chains.txt``).
 
 Release 1.5
 -----------
@@ -509,21 +533,20 @@ while it shifts. The scan ports have half the shift period (20 ns) each way.
    :start-after: .. part scan
    :end-before: .. end scan
 
-The scan shift simulation (``tests/scan/run.sh``) on release 1.5's netlist of
-run 30 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
-nine chains (chain 4 with the new flop), as it did on the netlists of
-releases 1.2 to 1.4. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
+The scan shift simulation (``tests/scan/run.sh``) on release 1.6's netlist of
+run 36 gave ``SCAN PASS``, with a 200-bit pattern shifted through each of the
+nine chains, as it did on the netlists of releases 1.2 to 1.5. The SRAMs are outside the chains, and their BIST pins are tied off in the wrappers. The block has no memory self-test, so the
 SRAM arrays are tested only by functional access over the ring and the ports.
 
 Power
 -----
 
 In the testbench's sustained workload (four users, standard slots, full
-windows and ``rpt_ready`` high), release 1.5 in run 30 gives 12.06 mW for one
-copy at the typical corner (1.20 V, 25 C), of which 4.51 mW is in the clock
-network, 5.26 mW in the registers, 1.46 mW in the other logic and 0.83 mW in
-the SRAMs, as release 1.4 did in run 26 to within 0.2 uW. The six copies
-draw six times that, 72.4 mW. Release 1.3 drew
+windows and ``rpt_ready`` high), release 1.6 in run 36 gives 12.15 mW for one
+copy at the typical corner (1.20 V, 25 C), of which 4.61 mW is in the clock
+network and 0.83 mW in the SRAMs (``runs/36/power_release_1_6.rst``).
+Release 1.5 gave 12.06 mW in run 30. The six copies draw six times that,
+72.9 mW. Release 1.3 drew
 11.55 mW (run 16); the difference is mostly the spare flops, which sit on
 leaves of the free-running stripes and are clocked in every cycle
 (0.28 mW in the flops themselves, and more in the leaves that drive
@@ -534,8 +557,8 @@ the code generators, the sample and report data registers and the SRAM read
 registers see no clock.
 
 With an ideal supply at every TopMetal1 strap, the static drop of release
-1.4 in the same workload is 1.22 mV (0.102%) on ``VDD``
-and 1.05 mV (0.087%) on ``VSS``, against
+1.6 in the same workload is 1.26 mV (0.105%) on ``VDD``
+and 1.18 mV (0.098%) on ``VSS`` (run 36), against
 the block's limit of 3% per rail. The chip's own drop down to the straps adds
 to these figures, so the chip grid must hold its drop at every strap of every
 copy within what the chip's limit leaves after the block's share.

@@ -335,3 +335,49 @@ the stage was not reached.
      - as run 30
      - as run 30
      - routed DEFs of 1.4 and the ECO byte for byte run 30's
+   * - 34 the reset change and ``STATUS.CLIPPED`` in the RTL, a clean clone
+       of ``b31918b``
+     - CI PASS (315 s); SIGNOFF PASS (28 passed), own checks 0 failed; its
+       synchronizer later fails the reset race check with a flop unknown for
+       2 ns
+     - +0.075 (extracted, propagated clocks)
+     - 0.00
+     - +0.066 (fast)
+     - 0
+     - 0 (kit deck, main rules)
+     - 2,268,998 core; 608,292 cells
+   * - 35 a third synchronizer stage (``033e086``), development build in the
+       main checkout
+     - 28 checks passed; ``lock`` and ``record`` failed (the locked bench
+       had to change, and fails two runs on that RTL); third stage taken out
+     - +0.124
+     - 0.00
+     - +0.065 (fast)
+     - 0
+     - 0 (kit deck, main rules)
+     - 608,690 cells
+   * - 36 release 1.6 from a clean clone of ``372d6f1``
+     - CI PASS (785 s); SIGNOFF PASS (28 passed), own checks 0 failed;
+       routed DEF byte for byte run 34's
+     - +0.075
+     - 0.00
+     - +0.066 (fast)
+     - 0
+     - 0 (kit deck, main rules)
+     - 2,268,998 core; 608,292 cells
+   * - 37 release run on run 36's build
+     - SIGNOFF PASS (30 passed, lock 3 of 3, record 20 of 20)
+     - as run 36
+     - as run 36
+     - as run 36
+     - as run 36
+     - as run 36
+     - as run 36
+   * - 38 kit's extra DRC rules on run 34's GDS (DEF equal to run 36's)
+     - not finished when recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not finished
+     - not run

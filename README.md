@@ -8,15 +8,17 @@ slots, and finds up to eight paths per user by cancel-and-search. Paths leave
 on a 48-bit valid/ready report port, and firmware reaches the registers and
 the cancellation tail over a 25 MHz configuration ring. It is hardened as one
 flat IHP SG13G2 block at 115.2 MHz with seven SRAM macros and 8 correlator
-lanes, and the receiver ASIC carries six copies. Release 1.4 is an
-all-layer base with release 1.3's function (the clipped-hypothesis count in
-each search end record) and 36 groups of spare cells. Release 1.5 is the
-first fix made in the metal layers alone on 1.4's layout: a sticky
-`STATUS.CLIPPED` bit built from six spare cells, with five masks to remake.
+lanes, and the receiver ASIC carries six copies. Release 1.6 is an
+all-layer layout with two changes on release 1.5: `STATUS.CLIPPED`, which
+1.5 added with spare cells, is in the RTL, and each reset is taken at a clock
+edge, so that a reset pin that falls near an edge can no longer load a tail
+write at a mixed address, change a record held on the report port or mix a
+byte leaving the ring node. Release 1.5 was the first fix made in the metal
+layers alone, on release 1.4's layout.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of release 1.4 from run 26 (`make reports`): sample buffers
+The routed block of release 1.6 from run 36 (`make reports`): sample buffers
 and profile memories in grey along the south and north edges, the tail memory
 at the east end, the TopMetal1 supply straps in yellow, the hand-placed clock
 trunks in green, the lane slices in orange on the west of the band and the
@@ -26,70 +28,62 @@ east half as elsewhere.
 
 ## Targets and results
 
-Figures of release 1.5 come from run 30, one `make signoff THREADS=8` in a
-clean clone of commit `72f64a7` after `.ci/run` in the same clone, which
-rebuilt release 1.4 and then the ECO; the record is
-`runs/20_release_1_5.rst`. Release 1.4's are run 26's (`runs/19_release_1_4.rst`),
-which run 30 gave again. Release 1.3 (run 16, its ECO sign-off) and release
-1.2 (run 12) are beside them; earlier releases' figures are in their records.
+Figures of release 1.6 come from run 36, one `make signoff THREADS=8` in a
+clean clone of commit `372d6f1` after `.ci/run` in the same clone; the record
+is `runs/21_release_1_6.rst`. Release 1.5's are run 30's
+(`runs/20_release_1_5.rst`) and release 1.4's run 26's
+(`runs/19_release_1_4.rst`); earlier releases' figures are in their records.
 
-| Target | Required | Release 1.5, run 30 (ECO) | Release 1.4, run 26 | Release 1.3, run 16 | Release 1.2, run 12 |
-|---|---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.372 ns func, +13.05 ns shift; TNS 0 | +0.372 ns func, +13.05 ns shift; TNS 0 | +0.333, +13.72 | +0.333, +13.72 |
-| Hold, slow / typical / fast | slack >= 0 | +0.252 / +0.163 / +0.055 ns | +0.252 / +0.163 / +0.055 ns | +0.304 / +0.166 / +0.084 | +0.304 / +0.166 / +0.080 |
-| Paths through the change | slack >= 0 | setup +0.620 ns or more (write qualifier), hold +0.197 ns or more (eco-paths) | | | |
-| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | same | same | same |
-| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | same | same | same |
-| Cancel pass | at most 264 cycles | 263 | same | same | same |
-| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists (patched cases) | 12 of 12 | 12 of 12 | 12 of 12 |
-| `STATUS.CLIPPED` | as the interface | 0 before a clip and in the eleven runs without one, set by `saturation`, kept by writes of 0 and a set-and-clear cycle, cleared by a write of 1 and a core reset, on the RTL and both netlists | bit 2 reads 0 | bit 2 reads 0 | bit 2 reads 0 |
-| Power in the workload, typical corner | at most 20.0 mW | 12.06 mW | 12.06 mW | 11.55 mW | 11.54 mW |
-| Clock network power | at most 6.0 mW | 4.51 mW | 4.51 mW | 4.30 mW | 4.29 mW |
-| Cells added, removed, moved, resized by the change | 0 each | 0, 0, 0, 0 (`[frozen]`); 6 spare cells used, 18 nets rerouted | | 141 added | |
-| Masks to remake against the base | metal layers only | Metal1, Via1, Metal2, Via2, Metal3 (`make eco-masks`) | all | all but the base | all |
-| Placed cells | about 31,000 | 38,242, as 1.4 | 38,242, or 37,574 without the spare cells (30,309 logic cells) | 37,568 | 37,499 |
-| Spare cells | 1 to 2% of the logic cells, on a grid | 668 in 36 groups, 6 used (two NAND2, OAI21, AOI21, inverter, flop of g13) | 668 in 36 groups: 432 gates, 56 flops, 180 tie cells | none | none |
-| Ports, pin shapes, pin order, outline | as release 1.4 | same as 1.4's (`make eco-compare-lef`) | same as 1.3's | | same |
-| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same | same | same |
-| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.352 ns, 0.452 ns (clock report, routed) | 2.352 ns, 0.452 ns | 2.357 ns, 0.437 ns | 2.357 ns, 0.439 ns |
-| SRAM clock lead | up to about 0.3 ns | 0.138 to 0.214 ns | 0.138 to 0.214 ns | 0.111 to 0.300 ns | 0.110 to 0.299 ns |
-| Static IR drop | 3% per rail | 0.102% VDD, 0.087% VSS | 0.102%, 0.087% | 0.105%, 0.091% | 0.105%, 0.091% |
-| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | same | same | same |
-| Kit's extra DRC rules | clean | PASS, 0 markers (run 32; 862 rules, 11,498 s at 4 threads) | PASS, 0 markers (run 29) | PASS, 0 markers (run 23) | PASS, 0 markers |
-| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 | 19 of 19 | same |
-| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | same | same | same |
-| Scan chains on `clk` | balanced, within one flop | chain 4 533 flops with the new flop, chains 0 to 3 and 5 to 7 532 | 532 each | 530 or 531, chain 6 540 | within one flop |
-| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (patched copy; none drawn in the new logic) | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Target | Required | Release 1.6, run 36 | Release 1.5, run 30 (ECO) | Release 1.4, run 26 |
+|---|---|---|---|---|
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns | slack >= 0 at 8.680 ns | +0.075 ns func, +13.48 ns shift; TNS 0 | +0.372 ns func, +13.05 ns shift; TNS 0 | +0.372 ns func, +13.05 ns shift; TNS 0 |
+| Hold, slow / typical / fast | slack >= 0 | +0.295 / +0.172 / +0.066 ns | +0.252 / +0.163 / +0.055 ns | +0.252 / +0.163 / +0.055 ns |
+| Paths through the change | slack >= 0 | all cells placed and routed again | setup +0.620 ns or more (write qualifier), hold +0.197 ns or more (eco-paths) |  |
+| Lanes, cycles per user | (256/L)(256 + L/2) | L = 8, 8,320 (bench workload) | L = 8, 8,320 (bench workload) | same |
+| Four users' correlation | within half a slot (38,400) | 33,284 from the last chip | 33,284 from the last chip | same |
+| Cancel pass | at most 264 cycles | 263 | 263 | same |
+| Paths and profiles | bit-exact against the model | 12 of 12 runs on the RTL and both netlists (locked cases) | 12 of 12 runs on the RTL and both netlists (patched cases) | 12 of 12 |
+| `STATUS.CLIPPED` | as the interface | in the RTL; the patched cases pass on the RTL (CI), not run on the netlists | 0 before a clip and in the eleven runs without one, set by `saturation`, kept by writes of 0 and a set-and-clear cycle, cleared by a write of 1 and a core reset, on the RTL and both netlists | bit 2 reads 0 |
+| Reset pin falling at any moment (reset race check) | tail access, record and ring byte whole | 21 of 21 simulations on the synthesized and placed netlists; with a metastable synchronizer flop left unknown for 2 ns, 6 of 21 fail (open) | release 1.5's synchronizer: 14 of 21 fail (tail write at `x0000x0x`) | as 1.5 |
+| Power in the workload, typical corner | at most 20.0 mW | 12.15 mW | 12.06 mW | 12.06 mW |
+| Clock network power | at most 6.0 mW | 4.61 mW | 4.51 mW | 4.51 mW |
+| Cells added, removed, moved, resized by the change | 0 each | new layout | 0, 0, 0, 0 (`[frozen]`); 6 spare cells used, 18 nets rerouted |  |
+| Masks to remake against the base | metal layers only | all | Metal1, Via1, Metal2, Via2, Metal3 (`make eco-masks`) | all |
+| Placed cells | about 31,000 | 38,310, or 37,642 without the spare cells | 38,242, as 1.4 | 38,242, or 37,574 without the spare cells (30,309 logic cells) |
+| Spare cells | 1 to 2% of the logic cells, on a grid | 668 in 36 groups, none used | 668 in 36 groups, 6 used (two NAND2, OAI21, AOI21, inverter, flop of g13) | 668 in 36 groups: 432 gates, 56 flops, 180 tie cells |
+| Ports, pin shapes, pin order, outline | as release 1.4 | same as 1.5's (`flow/compare_lef.py` against a `v1.5` build's power grid stage) | same as 1.4's (`make eco-compare-lef`) | same as 1.3's |
+| Outline | die at most 2,310,000 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | 1915.20 x 1205.82 um, 2,309,386 um2 | same |
+| Insertion delay, skew (every sink, SRAMs included) | 2.7 ns, 0.6 ns | 2.419 ns, 0.402 ns (clock report, routed) | 2.352 ns, 0.452 ns (clock report, routed) | 2.352 ns, 0.452 ns |
+| SRAM clock lead | up to about 0.3 ns | 0.181 to 0.257 ns | 0.138 to 0.214 ns | 0.138 to 0.214 ns |
+| Static IR drop | 3% per rail | 0.105% VDD, 0.098% VSS | 0.102% VDD, 0.087% VSS | 0.102%, 0.087% |
+| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | 0 markers, 12 of 12, 0 (kit deck, main rules) | same |
+| Kit's extra DRC rules | clean | run 38 (on run 34's GDS, whose DEF equals run 36's) not finished when this was written | PASS, 0 markers (run 32; 862 rules, 11,498 s at 4 threads) | PASS, 0 markers (run 29) |
+| Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | 19 of 19 |
+| Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same |
+| Scan chains on `clk` | balanced, within one flop | chain 7 533 flops, chains 0 to 6 532 | chain 4 533 flops with the new flop, chains 0 to 3 and 5 to 7 532 | 532 each |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 (patched copy; none drawn in the new logic) | 29 of 30, 17 of 20 |
 
 ## Closed and open
 
-Release 1.5 is **signed off**: run 30 cloned the repository into an empty
-folder at `72f64a7`, passed `.ci/run` with an empty home folder (1,000 s),
-and ran `make signoff THREADS=8`, which rebuilt release 1.4 from nothing
-(`SIGNOFF PASS mps`, 28 passed, every own check passed) and then built the
-metal-only ECO on its database and signed it off with
-`signoff/mps_eco2.toml`: `SIGNOFF PASS mps_eco2: 29 passed`, with the goals of 0 cells
-added, removed, moved and resized met and `[frozen]` holding the ports,
-pins, pin order, outline, placement, base layers, clock tree and Via3 to
-TopMetal2. Every own check passed on the ECO's layout (scan shift through
-every chain, four-state simulation of the patched RTL, the floorplan, scan
-and spare-cell checks, the clock report, the slice check and the cancel
-unit's bench), the mask list gave Metal1, Via1, Metal2, Via2 and Metal3
-only, and the LEF equals 1.4's. The release run on run 30's ECO database
-(run 31, `signoff run signoff/mps_eco2.toml --release` in the main checkout
-with run 30's recorded figures) gave `SIGNOFF PASS mps_eco2: 31 passed`,
-with `lock` (2 of 2) and `record` (20 of 20) passing too. The release commit
-is tagged `v1.5`; the commits from `72f64a7` to the tag change only
-documents, run records, report excerpts and `runs/signoff.csv`. The kit's
-extra DRC rules passed with no marker on 1.5's GDS (run 32, 862 rules, on
-the development build's GDS, whose routed DEF equals run 30's byte for
-byte), recorded after the tag. Run 33 cloned the repository into an
-empty folder, checked out `v1.5` and followed this README: `.ci/run` passed
-with an empty home folder (806 s), and `make signoff` rebuilt release 1.4
-(`SIGNOFF PASS`, own checks 0 failed) and the ECO's layout, both routed DEFs
-byte for byte run 30's; the ECO's sign-off in that run had not ended when
-this README was last written, so its result is not claimed here.
+Release 1.6 is **signed off**: run 36 cloned the repository into an empty
+folder at `372d6f1`, passed `.ci/run` with an empty home folder (785 s), and
+ran `make signoff THREADS=8` (2,036 s), which built the block from nothing
+and gave `SIGNOFF PASS mps: 28 passed` with every own check passed (scan
+shift through every chain, four-state simulation, the reset race check on
+the placed netlist, the floorplan, scan and spare-cell checks, the clock
+report, the slice check and the cancel unit's bench). The release run on run
+36's build (run 37, `signoff run signoff/mps.toml --release` in the main
+checkout with run 36's recorded figures) gave `SIGNOFF PASS mps: 30
+passed`, with `lock` (3 of 3) and `record` (20 of 20) passing too.
+The release commit is tagged `v1.6`; the commits from `372d6f1` to the tag
+change only documents, run records, report excerpts and `runs/signoff.csv`.
+The kit's extra DRC rules (run 38, `make drc-extra` at 4 threads on run 34's
+GDS, whose routed DEF equals run 36's byte for byte) had not finished when
+this README was written, and their result is not claimed here.
 
+Release 1.5 (run 30, commit `72f64a7`, tag `v1.5` on `6c04865`, release run
+31, extra DRC rules run 32) was signed off in the previous release as a
+metal-only ECO on release 1.4's layout, and stays buildable from its tag.
 Release 1.4 (run 26, commit `c5475a1`, tag `v1.4` on `4b97200`, release run
 27, rebuilt from its tag in run 28, extra DRC rules run 29) was signed off
 in the previous release, and run 30 rebuilt it from a clean clone with the
@@ -109,22 +103,45 @@ release run 10) and release 1.0 (run 06, commit `3f048d6`, tag `v1.0` on
 `e5eeb73`, release run 07) were signed off the same way and stay buildable
 from their tags.
 
-Closed: the specification (`doc/spec.rst`, with the section Spare cells and
-the plan of the first metal-only change), the interface (`doc/interface.rst`,
-with `STATUS.CLIPPED`), the review table (`doc/design_review.rst`, R1 to
-R17, G1 to G13, E1 to E3, the spare cells' review S1 to S8 and the metal-only
-change's review C1 to C15), the bit-exact model, the RTL with 26 clock gates
-and 1.3's clipped count (release 1.4's, and 1.5's change as `eco/rtl.patch`),
-the bench (12 runs, 100% line and branch coverage with four listed
-exclusions, locked; 1.5's cases as `eco/model.patch` and `eco/cases.patch`),
-the cancel unit's bench, constraints for `func` and `shift`, the flow to GDS
-with the spare-cell stage, hand-off views, the ECO stages (`flow/eco.mk`:
-the metal-only stages of 1.5 and the cell-adding stages of 1.3), the mask
-list (`flow/compare_gds.py`), the integration notes (`doc/integration.rst`),
-the spare-cell list with the used cells marked (`doc/spare_cells.rst`), and
-the project's own checks, each seen to fail once on a bad input.
+Closed: the specification (`doc/spec.rst`, with the reset synchronizer's
+behaviour and its one open exposure in the section Clocks and resets), the
+interface (`doc/interface.rst`, with `STATUS.CLIPPED` and the edges at which
+each reset is taken and released), the review table
+(`doc/design_review.rst`, R1 to R17, G1 to G13, E1 to E3, the spare cells'
+review S1 to S8, the metal-only change's review C1 to C15 and the reset
+change's review T1 to T8), the bit-exact model, the RTL with 26 clock gates,
+the clipped count and `STATUS.CLIPPED`, the bench (12 runs, 100% line and
+branch coverage with four listed exclusions, locked; the `STATUS.CLIPPED`
+cases as `eco/model.patch` and `eco/cases.patch`, run on a copy), the cancel
+unit's bench, constraints for `func` and `shift`, the flow to GDS with the
+spare-cell stage, hand-off views, the ECO stages (`flow/eco.mk`: the
+metal-only stages of 1.5 and the cell-adding stages of 1.3), the mask list
+(`flow/compare_gds.py`), the integration notes (`doc/integration.rst`), the
+spare-cell list (`doc/spare_cells.rst`), and the project's own checks, each
+seen to fail once on a bad input.
 
 Open and weak points:
+- The reset synchronizer's second stage samples a pin that falls at any
+  moment and drives the reset tree itself. A flop that settles within its
+  clock-to-output time does no harm, but one that stays metastable for some
+  nanoseconds could clear some registers and not others, and the report
+  port could then offer a stale record for a cycle. `make
+  resetrace-metastable` shows it (6 of 21 simulations fail with the flop
+  unknown for 2 ns); it is a listed miss and not run in CI. A third stage
+  closes it (a copy passed), but it releases the reset one edge later than
+  the interface gives and the locked testbench requires (review row T4).
+  How often it could happen depends on metastability constants that the kit
+  does not give.
+- The reset race check runs on the synthesized and placed netlists, not on
+  the routed one: in a zero-delay simulation the clock tree's buffers make
+  races between registers on different leaves. Its scenarios are three
+  chosen cases (a tail write, records on the port, a passing frame), not
+  every state of the block.
+- The `STATUS.CLIPPED` cases run on the RTL in CI and not on the netlists;
+  the locked cases, which the netlists pass, read bit 2 nowhere after a clip.
+- Setup at the slow corner is +0.075 ns, against +0.372 ns in 1.4 on nearly
+  the same logic; the layout's placement alone moves it by that much, and
+  nothing was done to win it back.
 - The metal-only stages serve sticky bits: a change with no new register
   (a changed compare, an extra qualifier), a new register without reset,
   one that enters the logic in another form, or two new registers in one
@@ -133,15 +150,6 @@ Open and weak points:
   wires and the held wiring, which sign-off's routing check and DRC do not
   find on the final layout; the stage reports the count, and a window DRC
   against the release inside the stage is open (review row C7).
-- The change hangs new loads on released x1 drivers, which the pitch model
-  does not cover: the write qualifier `_45287_` has 0.620 ns of slack left
-  (0.742 in 1.4), under the 0.71 ns fifth percentile on which the pitch
-  rests (review row C14, `runs/20_release_1_5.rst`).
-- The bench's two timed clearing writes meet the clip's cycle only at 8
-  lanes, the run's ring phase and the ring frames before them, and the
-  landing was shown with a temporary probe that is not kept (`doc/test_plan.rst`,
-  section Release 1.5). None of the mutants that sign-off draws falls in the
-  new logic; fourteen hand-made ones were caught and are not kept.
 - Some cells of the control units lie farther from a spare group than the
   pitch suggests, up to 301 um, because lattice points that fall on the
   cancel slice array or the tail memory's halo are left out rather than
@@ -150,13 +158,14 @@ Open and weak points:
   a free load within 60 um (as 1.5 did) or puts the group's buffer in place
   of one load of a reset net (review row S1), which has not been tried.
 - Spare flops on the clock tree cost power: 0.28 mW in the flops and part
-  of the clock network's rise from 4.30 to 4.51 mW; leaves that carry
-  spare flops are longer than others.
-- Placed cells are 38,242 (37,574 without the spare cells) against about 31,000. The 31,000 is what
-  synthesis gives at 8 lanes, and the layout stages add the rest (cell table
-  in `runs/26/cell_table.rst`): electrical repair buffers (3,903, of
-  which about 830 served `scan_en` when counted in run 21), clock tree cells, tie cells, hold cells
-  and now 668 spare cells. Nothing was tried on the repair buffers.
+  of the clock network's rise from 4.30 mW in 1.3 to 4.61 mW in 1.6; leaves
+  that carry spare flops are longer than others.
+- Placed cells are 38,310 (37,642 without the spare cells) against about
+  31,000. The 31,000 is what synthesis gives at 8 lanes, and the layout
+  stages add the rest (cell table in `runs/36/cell_table.rst`): electrical
+  repair buffers (3,862; about 830 served `scan_en` when counted in run 21),
+  clock tree cells, tie cells, hold cells and 668 spare cells. Nothing was
+  tried on the repair buffers.
 - Mutants 29 of 30 and 17 of 20, above both bars. Of the four survivors, two
   (90, 93) are proven to change no output by unit proofs (`tests/formal`, in
   CI), which the tool does not see; two (10, 102) end a `NOT_READY` window
@@ -167,10 +176,63 @@ Open and weak points:
 - The views have not been tried in a chip-level route or timing run, and
   there is no capture-mode SDC and no typical-corner model
   (`doc/integration.rst`, section Not checked, and estimates).
-- Hold at the fast corner is +0.055 ns, the smallest margin of the
-  release, at the tail memory's address (`u_tail.u_macro/A_ADDR[3]`); the
+- Hold at the fast corner is +0.066 ns, the smallest margin of the
+  release, at the tail memory's data (`u_tail.u_macro/A_DIN[9]`); the
   flow repairs hold to 0.10 ns in its own estimate. No chip-level timing
   has been run, and the block's place in a chip may cost some of it.
+
+## Release 1.6
+
+Release 1.6 answers a failing case filed against 1.5: with `rst_n` falling
+late in the cycle in which a firmware write to `TAIL` is loaded into the
+tail memory's pins, the write could land at an address made partly of the
+firmware's bits and partly of the cancel unit's idle address, and the wrong
+entry then survived every later core reset. Up to 1.5 the reset
+synchronizer's second stage was cleared by the pin at once, so the core
+reset, and every register that it clears, changed at any moment of a cycle,
+while the registers at the ports and the memories' pins took the reset
+synchronously from inputs that were still settling.
+
+**The change.** `rtl/mps_reset_sync.sv`, which serves both domains, clears
+only its first stage from the pin. The second stage, which drives the
+domain's reset, has no clear, so the reset changes only just after a clock
+edge. The edge that takes a reset completes as without it (a tail access
+loaded into the pins is done as requested, a record on the port is held or
+replaced as usual, a byte leaving the ring node is whole), and at the next
+edge the port and strobe registers take their reset values through a timed
+path. The reset is still caught at once however short, asserted at the first
+rising edge after the pin falls and released at the second after it rises,
+so the locked testbench holds as it was (*Saltpeter-MPS interface*, section
+Resets). `STATUS.CLIPPED`, which 1.5 built from spare cells, is now part of
+the RTL; its cases stay patches in `eco/`, because the bench's cases are
+locked, and CI runs them on a copy.
+
+**The check.** `tests/resetrace` simulates a gate-level netlist in Icarus
+with a reset pin unknown for one whole cycle, around a tail write, records
+held and taken on the report port, and a frame passing the ring node. On 1.5's
+synchronizer it fails in every scenario (the tail write at address
+`x0000x0x`, a held record turned unknown, a passing byte `x0x0x0x0`); on
+1.6's all 21 simulations pass (`doc/test_plan.rst`, section Four-state and
+scan shift simulations). A reviewer who had not written the change read it
+and the first build (review rows T1 to T8): a first try with a third
+synchronizer stage, which closes the exposure in row T4, was taken out again
+because it moves the release one edge later than the locked testbench
+requires.
+
+**What changed for integration.** Every cell was placed and routed again,
+so all masks, the netlist, the SPEF and the timing models are new. The
+outline, the pins, their shapes and their order equal 1.5's
+(`flow/compare_lef.py` against the abstract of a `v1.5` build's power grid
+stage, after which no stage moves a pin), and so do the supply straps. The core's reset takes effect one edge later than
+1.5's, and `rpt_valid` may stay high until the second edge after `rst_n`
+falls, which the interface always allowed. A `TAIL` write answered
+`DROPPED` holds its old or its new value, never a part, and is written again
+(`doc/integration.rst`, sections Resets and Release 1.6). The run record is
+`runs/21_release_1_6.rst`.
+
+**Rebuilding.** Release 1.6 is the annotated tag `v1.6`. Clone the
+repository into an empty folder, check out `v1.6`, run `.ci/run` and then
+`make signoff THREADS=8`.
 
 ## Release 1.5
 
@@ -430,8 +492,8 @@ comparison), z3 (the ECOs' netlist differences, `flow/scripts/eco_diff.py`
 and `flow/scripts/eco_patch.py`, prove with it), Python 3 with NumPy, and
 the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (about 17 minutes at 8
-threads on a clean clone; 1,000 s in run 30):
+The test command, which CI runs through `.ci/run` (about 13 minutes at 8
+threads on a clean clone; 785 s in run 36):
 
     make ci
 
@@ -440,34 +502,36 @@ writes the committed `tests/cases`, the metal-only ECO's netlist difference
 (`flow/scripts/eco_patch.py`) on the small netlists of
 `tests/cases/eco/shared_load`, then `signoff run signoff/mps.toml --only
 lock,design,bench,coverage,mutants`, the ECO's patch step on a patch with
-stale context, the cancel unit's bench (`make unit-cancel`), the patched
-model against the patched cases (`make eco-cases`) and `signoff run
-signoff/mps_eco2.toml --only design,bench,coverage,mutants` on release
-1.5's patched copy, the LEF
-comparison (`flow/compare_lef.py`) on two small abstracts, the GDS comparison
-(`flow/compare_gds.py`) on small layouts from `tests/cases/gds/make_cases.py`, the four-state simulation
-(`tests/fourstate`), the unit proofs (`tests/formal`), the flow through
-detailed placement, `signoff run --early` on the placed database, and the
-floorplan check. The SDC check, the power table, the unit proofs, the
+stale context, the cancel unit's bench (`make unit-cancel`), the
+`STATUS.CLIPPED` cases (the patched model against the patched cases, `make
+eco-cases`, and `signoff run signoff/mps_eco2.toml --only
+design,bench,coverage,mutants` on the patched copy), the LEF comparison
+(`flow/compare_lef.py`) on two small abstracts, the GDS comparison
+(`flow/compare_gds.py`) on small layouts from `tests/cases/gds/make_cases.py`,
+the four-state simulation (`tests/fourstate`), the unit proofs
+(`tests/formal`), the flow through detailed placement, the reset race check
+(`tests/resetrace`) on the synthesized netlist and on a copy synthesized with
+release 1.5's synchronizer, `signoff run --early` on the placed database, and
+the floorplan check. The SDC check, the power table, the unit proofs, the
 floorplan check (wrong pin sides, and a layout without spare cells), the
 patch step (a patch with stale context), the cancel unit's bench (an 8-bit
 counter), the LEF comparison (a moved pin), the GDS comparison (a moved
-cell) and the ECO's netlist difference (a patched net whose other register
-must not change) are each also run once on a bad input and must fail there.
+cell), the ECO's netlist difference (a patched net whose other register must
+not change) and the reset race check (release 1.5's synchronizer, in each of
+its three scenarios) are each also run on a bad input and must fail there.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, every
 layout stage, GDS, the hand-off views, the reports, the whole sign-off run
 with `--record`, the power breakdown of its power report
 (`build/flow/reports/power_table.rst`), and the project's own checks (scan
-shift, four-state simulation, floorplan, scan and spare-cell checks, clock
-report, slice check, the cancel unit's bench) for release 1.4, and then
-`make eco-signoff`: release 1.5's metal-only ECO on that database, its
-sign-off with `signoff/mps_eco2.toml`, its own checks, the mask list
-against 1.4's GDS (`make eco-masks`), the paths and wires of the change
-(`make eco-paths`) and the LEF comparison (`make eco-compare-lef`).
-105 minutes at 8 threads in run 30 (6,308 s), 38 of them for the ECO, after
-`.ci/run` had built release 1.4 up to placement. At `v1.3`, `make signoff` built and signed off the ECO of release
-1.3 the same way (119 minutes at 8 threads in run 16).
+shift, four-state simulation, the reset race check on the placed netlist,
+floorplan, scan and spare-cell checks, clock report, slice check, the cancel
+unit's bench). It took 2,036 s at 8 threads in run 36, after `.ci/run` had
+built the layout up to placement. `make resetrace-metastable` runs the reset race check with a
+metastable synchronizer flop left unknown for 2 ns, a listed miss (see
+Closed and open). At `v1.5`, `make signoff` built release 1.4 and then the
+metal-only ECO of 1.5 on its database (105 minutes at 8 threads in run 30),
+and at `v1.3` the ECO of release 1.3.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make reports` (cell table, worst
 endpoints, congestion summary, layout picture), `make check-floorplan`,
@@ -487,14 +551,17 @@ change). For the ECO:
 `ECO_CONFIG`, by default `signoff/mps_eco2.toml`), `make eco-masks`,
 `make eco-paths`, `make eco-compare-lef`, `make eco-spare-list RUN=...`,
 `make eco-drc-extra`, `make eco-cases-patch` and `make eco-integration-tables
-RUN=...`; they work on main's own routed database in `build/flow`.
+RUN=...`; they work on main's own routed database in `build/flow`. `eco/`
+now holds only the `STATUS.CLIPPED` cases (`model.patch`, `cases.patch`),
+because the bench and its cases are locked; a later change adds its own
+patches there.
 `ECO_KIND=cells` selects the stages of release 1.3, which place new cells. A stage reruns when the content of its
 inputs changes. `build/` holds every result and is never committed.
 
 ## Hand-off views
 
-`make eco-views` writes release 1.5's views into `build/eco/flow/views`,
-and `make views` release 1.4's into `build/flow/views`, with the same files:
+`make views` writes release 1.6's views into `build/flow/views` (at `v1.5`,
+`make eco-views` wrote 1.5's into `build/eco/flow/views`), with these files:
 
 | File | Content |
 |---|---|
@@ -519,8 +586,9 @@ it outside the folder.
 | `tb/` | top-level bench `mps_tb` |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench inputs and expected records, and bad inputs of the checks |
-| `tests/fourstate/`, `tests/scan/`, `tests/formal/`, `tests/views/`, `tests/unit/` | the project's own checks |
+| `tests/fourstate/`, `tests/scan/`, `tests/formal/`, `tests/views/`, `tests/unit/`, `tests/resetrace/` | the project's own checks |
 | `flow/` | ORFS synthesis settings, SDC, Tcl stages, the ECO's stages (`eco.mk`), floorplan check, report generators |
+| `eco/` | patches applied to a copy: the `STATUS.CLIPPED` cases, which the locked cases lack |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, review table, test plan, integration notes |
 | `runs/` | run table, records and report excerpts |
