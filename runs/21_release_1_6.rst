@@ -138,6 +138,13 @@ Run 38: the kit's extra DRC rules
 36's byte for byte, started at the same time as run 36: not finished when
 this record was written.
 
+Run 39: CI on the tag
+---------------------
+
+A clone of the repository into an empty folder at the tag ``v1.6``
+(``002262d``): ``.ci/run`` with an empty home folder gave ``CI PASS`` in
+806 s.
+
 Not checked
 -----------
 

@@ -381,3 +381,11 @@ the stage was not reached.
      - not run
      - not finished
      - not run
+   * - 39 CI on a clean clone of the tag ``v1.6`` (``002262d``)
+     - CI PASS (806 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -77,6 +77,8 @@ checkout with run 36's recorded figures) gave `SIGNOFF PASS mps: 30
 passed`, with `lock` (3 of 3) and `record` (20 of 20) passing too.
 The release commit is tagged `v1.6`; the commits from `372d6f1` to the tag
 change only documents, run records, report excerpts and `runs/signoff.csv`.
+`.ci/run` passed with an empty home folder on a clean clone of the tag
+(806 s, run 39).
 The kit's extra DRC rules (run 38, `make drc-extra` at 4 threads on run 34's
 GDS, whose routed DEF equals run 36's byte for byte) had not finished when
 this README was written, and their result is not claimed here.
