@@ -135,8 +135,9 @@ Run 38: the kit's extra DRC rules
 ---------------------------------
 
 ``make drc-extra THREADS=4`` on run 34's GDS, whose routed DEF equals run
-36's byte for byte, started at the same time as run 36: not finished when
-this record was written.
+36's byte for byte: ``PASS drc 3 of 3 items passed``, 862 KLayout rules, no
+marker, 5,710 s. The SRAM macros are black boxes to the deck, and density
+was not checked, as in earlier releases.
 
 Run 39: CI on the tag
 ---------------------

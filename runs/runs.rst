@@ -374,12 +374,13 @@ the stage was not reached.
      - as run 36
      - as run 36
    * - 38 kit's extra DRC rules on run 34's GDS (DEF equal to run 36's)
-     - not finished when recorded
+     - drc: PASS, 3 of 3 items, 862 rules, 0 markers (5,710 s at 4
+       threads)
      - not run
      - not run
      - not run
      - not run
-     - not finished
+     - 0 (extra rules)
      - not run
    * - 39 CI on a clean clone of the tag ``v1.6`` (``002262d``)
      - CI PASS (806 s)

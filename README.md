@@ -57,7 +57,7 @@ is `runs/21_release_1_6.rst`. Release 1.5's are run 30's
 | SRAM clock lead | up to about 0.3 ns | 0.181 to 0.257 ns | 0.138 to 0.214 ns | 0.138 to 0.214 ns |
 | Static IR drop | 3% per rail | 0.105% VDD, 0.098% VSS | 0.102% VDD, 0.087% VSS | 0.102%, 0.087% |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 (kit deck, main rules) | 0 markers, 12 of 12, 0 (kit deck, main rules) | same |
-| Kit's extra DRC rules | clean | run 38 (on run 34's GDS, whose DEF equals run 36's) not finished when this was written | PASS, 0 markers (run 32; 862 rules, 11,498 s at 4 threads) | PASS, 0 markers (run 29) |
+| Kit's extra DRC rules | clean | PASS, 0 markers (run 38 on run 34's GDS, whose DEF equals run 36's; 862 rules, 5,710 s at 4 threads) | PASS, 0 markers (run 32; 862 rules, 11,498 s at 4 threads) | PASS, 0 markers (run 29) |
 | Slew, capacitance, fanout | Liberty limits | 19 of 19 items pass | 19 of 19 items pass | 19 of 19 |
 | Slices after routing | within one row (3.78 um) | 1,048 registers, 0.00 um | 1,048 registers, 0.00 um | same |
 | Scan chains on `clk` | balanced, within one flop | chain 7 533 flops, chains 0 to 6 532 | chain 4 533 flops with the new flop, chains 0 to 3 and 5 to 7 532 | 532 each |
@@ -79,9 +79,9 @@ The release commit is tagged `v1.6`; the commits from `372d6f1` to the tag
 change only documents, run records, report excerpts and `runs/signoff.csv`.
 `.ci/run` passed with an empty home folder on a clean clone of the tag
 (806 s, run 39).
-The kit's extra DRC rules (run 38, `make drc-extra` at 4 threads on run 34's
-GDS, whose routed DEF equals run 36's byte for byte) had not finished when
-this README was written, and their result is not claimed here.
+The kit's extra DRC rules passed with no marker (run 38, `make drc-extra` at
+4 threads on run 34's GDS, whose routed DEF equals run 36's byte for byte;
+862 rules, 5,710 s), recorded after the tag.
 
 Release 1.5 (run 30, commit `72f64a7`, tag `v1.5` on `6c04865`, release run
 31, extra DRC rules run 32) was signed off in the previous release as a
