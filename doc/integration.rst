@@ -434,8 +434,8 @@ ring. The master handles the answers as follows:
        read only.
    * - ``DROPPED``
      - Reloads the copy's registers, which a core reset has returned to
-       their reset values, and writes a dropped ``TAIL`` entry again. The
-       entry holds either its old or its new value.
+       their reset values, and sends a ``TAIL`` write answered ``DROPPED``
+       again
    * - byte 24 wrong
      - Resends. The response was corrupted after the serving copy.
 
@@ -495,11 +495,15 @@ interface*, section Resets.
        from the edge after the release starts a frame.
    * - First access
      - ``NOT_READY`` until the reset has been confirmed across the crossing,
-       then ``OK`` with the registers at their reset values
+       at the latest 7 ``ring_clk`` cycles after ``rst_n`` rises or 11 after
+       it fell, whichever is later, then ``OK`` with the registers at their
+       reset values
      - ``NOT_READY`` until the core side has seen the reset and is idle,
-       then ``OK``
+       at the latest 10 ``ring_clk`` cycles after ``ring_rst_n`` rises or 12
+       after it fell, whichever is later, then ``OK``
 
-At power-up we assert both resets with both clocks running, hold each low
+At power-up we assert both resets with both clocks running. The resets may
+already be low when the clocks start. We hold each low
 for at least three rising edges of its clock (its outputs are known from the
 second), release them in any order, and then read ``ID`` from each copy until
 it answers ``OK``. The

@@ -234,7 +234,9 @@ to ``CODE_NUM[u]`` or ``USER_OFFSET[u]`` also removes user *u* from the
 active users of the window being captured, so that no window mixes two code
 phases. A segment whose last chip comes after such a write is not correlated
 for the user, segments queued before it are, and the window's search leaves
-the user out. If an aligning restart falls on the chip that starts a window,
+the user out. A write after the last chip of a window's last segment, or
+after the first chip of its dropped last segment, leaves that window as it
+is. If an aligning restart falls on the chip that starts a window,
 whether the user takes part in that window is not specified. The user is searched again from the first window that starts after its
 next aligned restart.
 
@@ -375,7 +377,7 @@ and writes to them are ignored. Reset values apply after a core reset.
      - ``ID``
      - RO
      - 0x4D50_LL01
-     - Identification; LL is ``LANES``
+     - Identification; LL is ``LANES`` in binary (0x08 in this build)
    * - 0x0001
      - ``CTRL``
      - RW
@@ -539,14 +541,16 @@ Status codes:
    * - 0x05
      - ``DROPPED``
      - a core reset came while the request to the core was up and before its
-       answer was back; the registers are at their reset values
+       answer was back; the registers are at their reset values. A tail
+       write answered ``DROPPED`` may or may not have been done, but never
+       in part or at another entry.
 
 Aborted frames. A frame bit that arrives before byte 24 of a frame ends that
-frame and starts a new one, and the node forwards the new frame. If a request
-of the ended frame had already reached the core, it completes there, but its
-answer is lost. After a ring reset a node sends idle bytes (data 0, frame bit
-0) until a frame bit arrives, so the tail of a frame cut by a reset is never
-taken as a frame.
+frame and starts a new one, and the node forwards the new frame. A request
+whose check matched and that the node passed to the core is done even when a
+frame bit cuts its frame afterwards, and only its answer is lost. After a
+ring reset a node sends idle bytes (data 0, frame bit 0) until a frame bit
+arrives, so the tail of a frame cut by a reset is never taken as a frame.
 
 Crossing and gap. A request goes to the core over a four-phase handshake. The
 gap of ten bytes (400 ns) covers the whole handshake, request up, answer, and
@@ -571,9 +575,7 @@ value, the event queue and record queue are empty, and ``rpt_valid`` is low.
 Chips are ignored. The sample, profile and tail memories keep their contents,
 and the profiles are written before they are read. The ring node keeps
 forwarding frames and answers a frame for this node with ``NOT_READY``, or
-with ``DROPPED`` if its request had reached the core before the reset. A
-``TAIL`` write answered ``DROPPED`` may or may not have been written, but
-never in part and never at another entry, so firmware writes it again. Once
+with ``DROPPED`` if its request had reached the core before the reset. Once
 ``rst_n`` rises the core leaves reset at the second rising edge of ``clk``
 after it, or at the third when ``rst_n`` rises within 5 ns of the first. A
 chip at that edge is ignored, and chips from the next edge on are taken.
@@ -582,7 +584,9 @@ Every core reset, however short, sets a flag in the core domain that stays
 up until the ring domain has seen it, dropped any request to the core and
 confirmed. Until then the core takes no request and the node answers
 ``NOT_READY``. A short reset therefore never lets an old request run in the
-reset core.
+reset core. A frame whose request check is sampled 7 or more ``ring_clk``
+cycles after ``rst_n`` rises, and 11 or more after it fell, is not answered
+``NOT_READY`` for that reset.
 
 Ring reset (``ring_rst_n`` low). The ring domain takes the reset at the
 first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, or at the
@@ -592,10 +596,12 @@ crossing are cleared, and ``ring_out_data`` and ``ring_out_frame`` are 0. A
 request that had already reached the core completes there, and its answer is
 dropped. The ring reset sets a flag in the ring domain that stays up until
 the core side of the crossing has seen it and is idle, and the node answers
-``NOT_READY`` until then. Once ``ring_rst_n`` rises the node leaves reset at
-the second rising edge of ``ring_clk`` after it, or at the third when the pin
-rises within 21 ns of the first, and a frame bit from the next edge on starts
-a frame.
+``NOT_READY`` until then. A frame whose request check is sampled 10 or more
+``ring_clk`` cycles after ``ring_rst_n`` rises, and 12 or more after it fell,
+is not answered ``NOT_READY`` for that reset. Once ``ring_rst_n`` rises the
+node leaves reset at the second rising edge of ``ring_clk`` after it, or at
+the third when the pin rises within 21 ns of the first, and a frame bit from
+the next edge on starts a frame.
 
 Test mode
 ~~~~~~~~~

@@ -535,15 +535,19 @@ segment of a window is, at L = 8 (L = 16 in parentheses):
 * eight passes for each of four users, 4 x 8 x 264 = 8,448 cycles,
 * a few tens of cycles to drain the power unit and start each search.
 
-That is 41,728 cycles (25,344) plus the pipeline fill. The dump adds 256
-records per user, or 1,024 cycles. The figures below were worked at L = 16;
+That is 41,728 cycles (25,344) plus the pipeline fill. The dump issues a
+profile read only while the records queued and the reads in flight are fewer
+than four (``dump_issue`` in ``mps_cancel``), so it sends four records every
+five cycles: 320 cycles per user and 1,280 for four users, at any L. The
+worst window with the dump takes 41,728 + 1,280 = 43,008 cycles (26,624)
+plus the fill. The figures below were worked at L = 16;
 at L = 8 the same reasoning holds with the longer correlation, and the
 window still ends well inside the 76,800-cycle slot. The next
 segment can already be in the other buffer by then, and the one after it
 comes a slot (76,800 cycles) later. Even after ``SEG_OFFSET`` moves from its
-highest to its lowest value at a window start, the correlation and search
-(42,752 cycles at L = 8 with the dump) and then the waiting segment (33,280)
-are done in about 76,000 cycles, inside one slot. The buffer of the window's
+highest to its lowest value (2,176 to 0) at a window start, the correlation
+and search (43,008 cycles at L = 8 with the dump) and then the waiting
+segment (33,280) are done in about 76,300 cycles, inside one slot. The buffer of the window's
 last segment is free again once that segment has been correlated, long before
 the segment after the waiting one arrives, so standard slots with
 ``rpt_ready`` high cause no overrun.
@@ -657,6 +661,51 @@ freshly reset core. We latch each reset for the crossing until the other
 domain has seen it, dropped its request and confirmed. While a latch is set
 the core takes no request and the node answers ``NOT_READY``. The resulting
 statuses are in the interface document, section Resets.
+
+The latches bound how long ``NOT_READY`` lasts. We count as for the
+handshake, with three receiving cycles for a synchronizer that samples a
+changing level and two for a level that is already steady when the
+synchronizer leaves reset. Times run from the pin's edge. R is the first
+``ring_clk`` edge after the core latch changes, and R_r and R_a are the
+``ring_clk`` edges at which the node leaves and takes its reset. A reset that
+lasts past its confirmation ends ``NOT_READY`` from its release, a shorter one
+from its fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Reset
+     - Steps
+     - First check answered
+   * - ``rst_n``, long
+     - Core leaves reset by the third ``clk`` edge (26.0 ns). The steady
+       confirmation passes two flops, and the latch is cleared by 52.1 ns.
+       The latch's fall misses R (by 92.1 ns) and passes two flops (R + 2),
+       and the node drops its confirmation (R + 3).
+     - R + 4, by 252.1 ns: 7 cycles
+   * - ``rst_n``, short
+     - Core takes the reset by the second ``clk`` edge (17.4 ns). The latch
+       misses R (by 57.4 ns) and passes two flops (R + 2). The node drops a
+       request that is up and confirms (R + 4). The confirmation is
+       synchronized and the latch cleared in 4 ``clk`` cycles (34.7 ns), so
+       the latch's fall misses R + 5 and passes two flops (R + 7), and the
+       node drops its confirmation (R + 8).
+     - R + 9, by 417.4 ns from the fall: 11 cycles
+   * - ``ring_rst_n``, long
+     - Node leaves reset at R_r, the third edge at most, when the first comes
+       within 21 ns. The steady confirmation passes two flops and the latch
+       is cleared (R_r + 3). The core side synchronizes its fall and drops
+       its confirmation in 4 ``clk`` cycles (34.7 ns), which misses R_r + 4
+       and passes two flops (R_r + 6).
+     - R_r + 7, by 381 ns: 10 cycles
+   * - ``ring_rst_n``, short
+     - Node takes the reset at R_a, by 61 ns. The core side synchronizes the
+       latch, finishes an access in progress and confirms within 11 ``clk``
+       cycles (95.5 ns). The confirmation misses R_a + 3 and passes two
+       flops (R_a + 5), the latch is cleared (R_a + 6), and its fall comes
+       back as for a long reset (R_a + 9).
+     - R_a + 10, by 461 ns from the fall: 12 cycles
 
 Special cases
 -------------
