@@ -81,7 +81,13 @@ change only documents, run records, report excerpts and `runs/signoff.csv`.
 (806 s, run 39).
 The kit's extra DRC rules passed with no marker (run 38, `make drc-extra` at
 4 threads on run 34's GDS, whose routed DEF equals run 36's byte for byte;
-862 rules, 5,710 s), recorded after the tag.
+862 rules, 5,710 s), recorded after the tag. The commits after the tag
+change only documents and run records: besides those records, the
+specification, interface and integration notes were corrected on points that
+the design already held (the dump's rate of four records every five cycles,
+how long `NOT_READY` lasts after each reset, writes after a window's last
+segment, frames cut after their check, `DROPPED` tail writes, the `ID` field
+and resets low at power-up). No figure of the release changed.
 
 Release 1.5 (run 30, commit `72f64a7`, tag `v1.5` on `6c04865`, release run
 31, extra DRC rules run 32) was signed off in the previous release as a
