@@ -390,3 +390,12 @@ the stage was not reached.
      - not run
      - not run
      - not run
+   * - 40 CI on a clean clone of ``804ad4d`` (documents corrected after
+       the tag)
+     - CI PASS (672 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
