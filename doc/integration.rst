@@ -467,10 +467,9 @@ inside the block at the second rising edge of its own clock after the pin
 rises. Each edge may come one later when the pin changes within 5 ns of an
 edge for ``rst_n``, or 21 ns for ``ring_rst_n``. The edge that takes a reset
 completes as without it, so a ``TAIL`` access, a record on the report port
-and a byte on the ring are whole on either side of it. Release 1.5 and
-earlier asserted at once, and the edge that took a reset could take a part of
-each. The other domain, and the other copies, carry on meanwhile. What is seen at the ports is given in *Saltpeter-MPS
-interface*, section Resets.
+and a byte on the ring are whole on either side of it. The other domain,
+and the other copies, carry on meanwhile. What is seen at the ports is given
+in *Saltpeter-MPS interface*, section Resets.
 
 .. list-table::
    :header-rows: 1

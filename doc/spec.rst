@@ -196,14 +196,7 @@ at once change after that edge too, and the edge completes as it would
 without a reset. At the next edge the ports' and strobes' registers take
 their reset values, because the reset reaches their inputs through a timed
 path from the second stage. A register with several bits therefore never
-takes some bits from before the clears and some from after. Up to release
-1.5 the pin cleared the second stage too, so the reset, and every register
-that it clears, changed at any moment of the cycle. A tail write being loaded
-into the memory's pins could then be taken with an address made of both the
-firmware's and the cancel unit's bits, a record held on the report port
-could change, and a byte leaving the ring node could mix two values. The
-project's reset race check (``tests/resetrace``) shows all three on that
-synchronizer and none on this one.
+takes some bits from before the clears and some from after.
 
 One exposure is left. The second stage samples a signal that falls at any
 moment, so it can go metastable, and it drives the reset tree itself. A flop

@@ -289,9 +289,9 @@ it or takes the reading given here.
   ``NOT_READY`` until the reset is confirmed, so it is repeated until it
   answers ``OK``.
 * The port registers clear at the second edge that sees the reset pin low,
-  because the first only sets the synchronizer's second stage (release 1.5
-  and earlier cleared them at the first). The ring monitor leaves the first
-  unjudged and requires idle output from the second, and the report port's
+  because the first only sets the synchronizer's second stage. The ring
+  monitor leaves the first unjudged and requires idle output from the
+  second, and the report port's
   monitor allows ``rpt_valid`` for two cycles after ``rst_n`` falls, so the
   locked testbench holds either.
 

@@ -87,7 +87,9 @@ specification, interface and integration notes were corrected on points that
 the design already held (the dump's rate of four records every five cycles,
 how long `NOT_READY` lasts after each reset, writes after a window's last
 segment, frames cut after their check, `DROPPED` tail writes, the `ID` field
-and resets low at power-up). No figure of the release changed.
+and resets low at power-up), and the story of the reset change was taken out
+of them, since the run record of release 1.6 keeps it. No figure of the
+release changed.
 
 Release 1.5 (run 30, commit `72f64a7`, tag `v1.5` on `6c04865`, release run
 31, extra DRC rules run 32) was signed off in the previous release as a
@@ -233,8 +235,7 @@ outline, the pins, their shapes and their order equal 1.5's
 (`flow/compare_lef.py` against the abstract of a `v1.5` build's power grid
 stage, after which no stage moves a pin), and so do the supply straps. The core's reset takes effect one edge later than
 1.5's, and `rpt_valid` may stay high until the second edge after `rst_n`
-falls, which the interface always allowed. A `TAIL` write answered
-`DROPPED` holds its old or its new value, never a part, and is written again
+falls. A `TAIL` write answered `DROPPED` holds its old or its new value, never a part, and is written again
 (`doc/integration.rst`, sections Resets and Release 1.6). The run record is
 `runs/21_release_1_6.rst`.
 
@@ -251,13 +252,12 @@ a clipped profile value in pass 0 sets and a write of 1 clears, so firmware
 can poll `STATUS` for it instead of parsing every search end record
 (`doc/interface.rst`, section Registers).
 
-**Where it lives.** Main's sources stay release 1.4's, so `make` still builds
-1.4 and the locked bench still holds. The change is a set of patches in
-`eco/` (`rtl.patch`, and `model.patch` with the `cases.patch` that it
-generates), which `make eco-src` applies to a copy in `build/eco/src`. The
-RTL follows the overrun flag's form and takes the set from the cancel unit's
-existing clip compare. It moves into the sources with the next all-layer
-base.
+**Where it lives.** The RTL change follows the overrun flag's form and takes
+the set from the cancel unit's existing clip compare. At the tag `v1.5` it
+was a patch in `eco/` on release 1.4's sources; release 1.6 has it in the
+sources. `eco/` now holds the model's change (`model.patch`) and the cases
+that it generates (`cases.patch`), which `make eco-src` applies to a copy in
+`build/eco/src`, because the bench and its cases are locked.
 
 **The metal-only stages** (`flow/eco.mk`, `ECO_KIND = metal`, the default):
 `flow/scripts/eco_patch.py` compares the patched synthesis with 1.4's netlist,
