@@ -399,3 +399,12 @@ the stage was not reached.
      - not run
      - not run
      - not run
+   * - 42 CI on a clean clone of ``91c088a`` (history of the reset change
+       taken out of the documents)
+     - CI PASS (585 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
