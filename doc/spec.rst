@@ -1238,9 +1238,9 @@ flop there follows the overrun flag's form::
 
   clipped_flag <= clip_take | (clipped_flag & ~(write_enable & select_status & host_wdata[2]));
 
-and drives bit 2 of the ``STATUS`` read data. The change is a patch in
-``eco/``, so main's sources stay release 1.4's and ``make`` still builds
-1.4. It moves into the sources with the next all-layer base.
+and drives bit 2 of the ``STATUS`` read data. At the tag ``v1.5`` the change
+was a patch in ``eco/`` on release 1.4's sources. Release 1.6 has it in the
+sources.
 
 The ECO stage (``flow/scripts/eco_spare.tcl``, with the netlist difference in
 ``flow/scripts/eco_patch.py``) compares the patched synthesis with 1.4's

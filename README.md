@@ -88,8 +88,9 @@ the design already held (the dump's rate of four records every five cycles,
 how long `NOT_READY` lasts after each reset, writes after a window's last
 segment, frames cut after their check, `DROPPED` tail writes, the `ID` field
 and resets low at power-up), and the story of the reset change was taken out
-of them, since the run record of release 1.6 keeps it. No figure of the
-release changed.
+of them, since the run record of release 1.6 keeps it; the specification's
+section on release 1.5 now says that the change was a patch at the tag
+`v1.5` and is in the sources from 1.6. No figure of the release changed.
 
 Release 1.5 (run 30, commit `72f64a7`, tag `v1.5` on `6c04865`, release run
 31, extra DRC rules run 32) was signed off in the previous release as a
