@@ -408,3 +408,12 @@ the stage was not reached.
      - not run
      - not run
      - not run
+   * - 44 CI on a clean clone of ``252eef9`` (specification's release 1.5
+       section corrected)
+     - CI PASS (551 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
